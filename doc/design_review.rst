@@ -133,3 +133,59 @@ commit named in the README.
        so the ceiling only catches a blow-up. ``NUM_SLOTS`` steers the size.
      - cell count of the first synthesis (runs/)
      - 48,158 cells (runs/synthesis.rst)
+
+Second reading of the plan
+--------------------------
+
+A second reading worked six more cases through the plan. Four of them held and changed the
+plan. The other two were already covered: an event one cycle behind a confirming event in the
+next region is held until the link exists, and a slot overtaken by demand is re-anchored by the
+first matching event once its lead has fallen to 0, so it never stays behind demand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - DR-15
+     - Way v of a full set holds region Y, an older event allocates X there, and a younger
+       access to Y reads Y's tag from the macro one cycle later. The plan only said that the
+       younger event compares its region with the in-flight allocations, which finds X but does
+       not hide Y. A replaced link key has the same gap.
+     - high
+     - The plan now states that an in-flight tag or link write replaces the macro's word for
+       its set and way in the compare, as the RTL already did.
+     - bench run ``hazards`` (evicted region and replaced key at distances 1 to 4)
+     - see verification notes
+   * - DR-16
+     - ``rst_n`` falls near the reg_clk edge that ends a ``reg_ack`` pulse. The pin-gated pulse
+       reaches the requester's flop and the bridge's own flop on opposite sides of the edge, so
+       the requester waits forever or takes a repeated acknowledge as the next one.
+     - high
+     - ``rst_n`` no longer reaches ``reg_ack``. The clk reset crosses into reg_clk through a
+       synchroniser and stops a new pulse from starting; a pulse that has started completes.
+     - bench runs ``reset_clk`` and ``registers``; clock-crossing check of sign-off
+     - see verification notes
+   * - DR-17
+     - The pattern -1, -1, +6 at lines 60, 59, 58, 64, 63, 62, 68 of region R migrates at 64
+       and steps back into R at 63, where it finds no entry and no link and allocates an
+       untrained stream. The alignment recurs at every boundary.
+     - high
+     - A migration in the stream's direction also writes a return link for the region just
+       left, in another bank. A migration keeps the stream's direction, clears every link of
+       the entry it leaves, and the hold window grows to two sets.
+     - bench run ``crossing`` (ascending and descending, several boundaries)
+     - see verification notes
+   * - DR-18
+     - Twenty short loops confirm streams and end. Their entries stay valid, so their slots are
+       never freed, and a newly confirmed stream gets no prefetches while every slot is idle.
+     - medium
+     - A referenced bit per slot, set by its stream's events. A confirmed stream with no free
+       slot replaces the lowest unreferenced slot; when all are referenced, all bits are cleared.
+     - bench run ``hazards`` (more confirmed streams than slots)
+     - see verification notes

@@ -9,31 +9,31 @@ sampled at the end of cycle n. The structure behind these rules is in the plan
 Ports
 -----
 
-=================  =====  =====  ============================================================
-port               dir    clock  meaning
-=================  =====  =====  ============================================================
-``clk``            in            main clock, 850 MHz
-``rst_n``          in     async  clk-domain reset, active low
-``tr_valid``       in     clk    training event offered
-``tr_ready``       out    clk    intake can take an event
-``tr_addr[45:0]``  in     clk    line address of the event
-``tr_type``        in     clk    0 demand miss, 1 first hit on a prefetched line
-``pf_req_valid``   out    clk    prefetch request sent this cycle
-``pf_req_addr[45:0]`` out clk    prefetch line address
-``pf_req_hint[1:0]``  out clk    0 fill L2, 1 fill last-level cache only; 2 and 3 never sent
-``pf_credit``      in     clk    one credit returned this cycle
-``reg_clk``        in            register-port clock, 100 MHz, asynchronous to clk
-``reg_rst_n``      in     async  reg_clk-domain reset, active low
-``reg_req``        in     reg    access request (level)
-``reg_write``      in     reg    1 write, 0 read
-``reg_addr[11:0]`` in     reg    byte address
-``reg_wdata[31:0]`` in    reg    write data
-``reg_ack``        out    reg    one-cycle acknowledge
-``reg_rdata[31:0]`` out   reg    read data, valid with ``reg_ack``
-``scan_en``        in     both   scan shift enable, 0 in functional mode
-``scan_in[15:0]``  in     both   scan chain inputs
-``scan_out[15:0]`` out    both   scan chain outputs
-=================  =====  =====  ============================================================
+======================  =====  =====  ============================================================
+port                    dir    clock  meaning
+======================  =====  =====  ============================================================
+``clk``                 in            main clock, 850 MHz
+``rst_n``               in     async  clk-domain reset, active low
+``tr_valid``            in     clk    training event offered
+``tr_ready``            out    clk    intake can take an event
+``tr_addr[45:0]``       in     clk    line address of the event
+``tr_type``             in     clk    0 demand miss, 1 first hit on a prefetched line
+``pf_req_valid``        out    clk    prefetch request sent this cycle
+``pf_req_addr[45:0]``   out    clk    prefetch line address
+``pf_req_hint[1:0]``    out    clk    0 fill L2, 1 fill last-level cache only; 2 and 3 never sent
+``pf_credit``           in     clk    one credit returned this cycle
+``reg_clk``             in            register-port clock, 100 MHz, asynchronous to clk
+``reg_rst_n``           in     async  reg_clk-domain reset, active low
+``reg_req``             in     reg    access request (level)
+``reg_write``           in     reg    1 write, 0 read
+``reg_addr[11:0]``      in     reg    byte address
+``reg_wdata[31:0]``     in     reg    write data
+``reg_ack``             out    reg    one-cycle acknowledge
+``reg_rdata[31:0]``     out    reg    read data, valid with ``reg_ack``
+``scan_en``             in     both   scan shift enable, 0 in functional mode
+``scan_in[15:0]``       in     both   scan chain inputs
+``scan_out[15:0]``      out    both   scan chain outputs
+======================  =====  =====  ============================================================
 
 Training port
 -------------
@@ -89,11 +89,18 @@ An event reaches U three cycles after it leaves M. Its actions, in this order:
      ``lead > 0``, the lead falls by one. Otherwise the slot is re-anchored (below).
    - If the stream is confirmed after the event and no slot holds its id, the lowest-numbered
      free slot is allocated and anchored. A slot freed in step 1 counts as free. With no free
-     slot nothing happens.
+     slot, the lowest-numbered slot whose referenced bit is 0 is replaced: it takes the
+     stream's id and is anchored. When every referenced bit is 1, no slot is replaced and
+     every referenced bit is cleared.
    - If the stream is not confirmed after the event, a slot holding its id is freed.
 
    The hint becomes 0 when ``conf`` after the event is at or above the hint threshold, else
-   1, in every slot that this step touches.
+   1, in every slot that this step touches. Every slot that this step lowers or anchors has
+   its referenced bit set.
+
+A slot's referenced bit is 0 after reset and flush and in a slot that is freed. It is used
+only to choose a slot to replace, so a stream that ends stops holding a slot once a newly
+confirmed stream needs it.
 
 Anchoring a slot at an event with address ``a`` and stream position ``p`` after the event
 (the element expected next) loads: next address ``a + stride(p)``, the slot's own position
@@ -146,19 +153,24 @@ Cases that meet
 =============================================  ============================================
 case                                           outcome
 =============================================  ============================================
-events to one stream, set or region at          as if handled one at a time in order; a
-distances 1 to 4                               miss next to an older hit or move in S or T
-                                               is held (plan, Ordering)
-allocation, migration or link in flight         seen by every younger event
-two links with one key                          offset below 32 takes the up link
-slot update and grant on one slot               Grant (R) above
-filter insert and compare                       compare sees every earlier insert
-credit return in an issue cycle                 count unchanged
-credit return at 8                              ignored, sticky error set
-register write during traffic                   takes effect from the cycle after the
+events to one stream, set or region at         as if handled one at a time in order; a
+distances 1 to 4                               miss one or two sets from an older hit or
+                                               move in S or T is held (plan, Ordering)
+allocation, migration or link in flight        seen by every younger event; the tag and
+                                               link key that it overwrites are hidden
+                                               from every younger event
+pattern stepping back over a region boundary   the return link moves the stream back with
+                                               its strides
+confirmed streams outnumber the slots          an unreferenced slot is replaced
+two links with one key                         offset below 32 takes the up link
+slot update and grant on one slot              Grant (R) above
+filter insert and compare                      compare sees every earlier insert
+credit return in an issue cycle                count unchanged
+credit return at 8                             ignored, sticky error set
+register write during traffic                  takes effect from the cycle after the
                                                clk side performs it; the order against
                                                events is free
-flush during traffic                            Flush below
+flush during traffic                           Flush below
 =============================================  ============================================
 
 Registers
@@ -203,9 +215,10 @@ request, raises a request level to the clk side, which performs the access once,
 read data and raises an acknowledge level. The bridge captures the read data, pulses
 ``reg_ack``, and drops its request. The clk side drops the acknowledge when it sees the
 request low, and the bridge takes no new request until it sees the acknowledge low. An access
-takes about 4 reg_clk cycles. ``reg_ack`` is forced to 0 while ``rst_n`` or ``reg_rst_n`` is 0,
-and a pulse that is forced away is repeated in the next reg_clk cycle, so no acknowledge is
-lost.
+takes about 4 reg_clk cycles. ``reg_ack`` is a pulse of exactly one reg_clk cycle. It is
+forced to 0 from ``reg_rst_n`` falling until the reg_clk domain's synchronised reset has ended.
+``rst_n`` never cuts a pulse. While the clk domain's synchronised reset is seen in reg_clk
+(through a two-flop synchroniser) no new pulse starts, and a pulse that has started completes.
 
 Flush
 ~~~~~
@@ -225,9 +238,11 @@ Resets
 ------
 
 Each reset pin must stay low for at least three cycles of its own clock while that clock
-runs. ``tr_ready``, ``pf_req_valid`` and ``reg_ack`` are forced to 0 from the pin falling
-until the synchronised reset of their domain has ended, so no transfer completes while the
-logic behind a port is in reset.
+runs. ``tr_ready`` and ``pf_req_valid`` are forced to 0 from ``rst_n`` falling, and ``reg_ack``
+from ``reg_rst_n`` falling, until the synchronised reset of their domain has ended, so no
+transfer completes while the logic behind a port is in reset. On the register port the clk
+side performs no access while its reset is in effect, and no acknowledge starts while that
+reset is seen in reg_clk.
 
 ``rst_n`` alone:
 
@@ -236,7 +251,10 @@ logic behind a port is in reset.
   pipeline, valid bits, PLRU, slots, filter, credits (to 8), counters, status and registers.
   Credit returns during the reset are ignored.
 - The clk half of the register handshake is not cleared while a request is pending, so a
-  four-phase transfer is never torn. A register access that the clk side had not performed
+  four-phase transfer is never torn. ``reg_ack`` is not forced by ``rst_n``: a pulse that has
+  started when ``rst_n`` falls completes, and an acknowledge for an access performed before the
+  reset, or replayed after it, starts only once the clk reset is no longer seen in reg_clk,
+  that is two to three reg_clk edges after the clk domain's synchronised reset has ended. A register access that the clk side had not performed
   when its reset began is performed after the reset ends. A read returns the value from the
   cycle in which the clk side performed it.
 - A write that the clk side performed before its reset began is written again once the reset

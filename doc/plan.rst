@@ -24,14 +24,14 @@ Addresses and tables
 
 Every address in the block is a 46-bit line address (64-byte lines).
 
-==============  ==============  =========================================
-field           bits            use
-==============  ==============  =========================================
-region          ``addr[45:6]``  4 KB region, 40 bits
-offset          ``addr[5:0]``   line inside the region
-set             ``addr[11:6]``  index of the stream and link tables
-tag             ``addr[45:12]`` stream tag and link key, 34 bits
-==============  ==============  =========================================
+==============  ===============  =========================================
+field           bits             use
+==============  ===============  =========================================
+region          ``addr[45:6]``   4 KB region, 40 bits
+offset          ``addr[5:0]``    line inside the region
+set             ``addr[11:6]``   index of the stream and link tables
+tag             ``addr[45:12]``  stream tag and link key, 34 bits
+==============  ===============  =========================================
 
 ==============  ==================  ======================  ==================================
 table           organisation        macros                  flops
@@ -111,9 +111,11 @@ sequential, one event at a time, and the RTL matches it as follows.
 
 - Stream valid bits and PLRU bits are updated at the end of M, so M itself is in order.
 - Tag, state and link words are written at the edge that ends T. A macro read on that edge
-  returns the old word. An event in M therefore compares its tags with the allocations and
+  returns the old word. An event in M therefore compares its region with the allocations and
   migrations of the older events in S, T and U (the U register is the write register), the
-  newest first, and its link keys with the link written by the event in U.
+  newest first, in place of the macro's tag for the set and way that each of them writes, so
+  the tag it overwrites is hidden too. Its link keys are compared likewise with the links
+  written by the event in U.
 - The state word of an event in S is forwarded from the event in U when both name the same
   entry, and in T from the event in U likewise. Together these cover the older events in S,
   T and U.
@@ -121,12 +123,15 @@ sequential, one event at a time, and the RTL matches it as follows.
   order.
 - A link made in T is known only at the end of T. An event in M that misses the stream table
   is therefore held for a cycle while the S or T stage holds an event (other than a dropped
-  one) whose set differs from its own by exactly one, modulo 64. Every change that an event
-  makes to the link table lies in its own set and the sets next to it, and an event that hits
-  the stream table never reads the link table, so this rule covers every case. While held, the
-  event makes no update, the intake does not advance, and the tag and link banks read its set
-  again. The hold costs up to two cycles when a stream crosses into the next region directly
-  behind one of its own events.
+  one) whose set differs from its own by one or two, modulo 64. Every change that an event
+  makes to the link table lies within two sets of its own, and in its own set it touches only
+  links keyed by its own region, which an event of that region never reads because it hits the
+  entry allocated for it. An event that hits the stream table never reads the link table, so
+  this rule covers every case. While held, the event makes no update, the intake does not
+  advance, and the tag and link banks read its set again. The hold costs up to two cycles when
+  a stream crosses into the next region directly behind one of its own events.
+- The link words written by the event in U (at most two, in different banks and sets) are
+  compared in M in place of the macro's word for their set and way, as tags are.
 
 Training
 --------
@@ -140,7 +145,8 @@ Kinds of event, decided in M:
   key. The stream is moved: a new entry is allocated in the event's set, the linked entry
   ``{set - 1, way}`` (link direction up) or ``{set + 1, way}`` (down) is invalidated, and its
   state is trained with the delta across the boundary, ``offset + 64 - last`` going up or
-  ``offset - 64 - last`` going down. The state's dir is set to the link's direction.
+  ``offset - 64 - last`` going down. The state's dir is kept. A migration against the
+  stream's direction is a step back over the boundary, as in the pattern -1, -1, +6.
 - allocate: both miss and the event is a demand miss (type 0). A new entry gets ``last =
   offset`` and mode new, every other field 0.
 - drop: both miss and the event is a first hit on a prefetched line (type 1). Such an event
@@ -177,7 +183,7 @@ ignores the event). Otherwise ``last`` becomes the offset and the mode advances:
   one, saturating at 7. Otherwise the position still advances and ``conf`` falls by one. At 0
   the stream starts again as in verify. ``recur`` does not change while confirmed.
 
-In a migration the state's ``dir`` is set to the link's direction before the step. After any
+A migration keeps the state's ``dir``. After any
 step, a stream in verify with ``recur`` at or above the confirmation threshold
 (a threshold of 0 counts as 1) becomes confirmed with ``conf = 4`` and its direction set from
 the net movement of one period, ``n0*s0 + t0 + n1*s1 + t1`` (the last two terms only when
@@ -202,18 +208,31 @@ phase  condition                                   next (phase, count)
 Links
 ~~~~~
 
-A stream makes one link: when it becomes confirmed and ``linked`` is 0, and at every
-migration (which keeps ``linked`` at 1). The link goes into set ``set + 1`` (up) or
-``set - 1`` (down), modulo 64, with the tag of region ``region + 1`` or ``region - 1`` as its
-key and the stream's way and direction in its flops. No link is made past either end of the
-address space (region 0 going down, region ``2^40 - 1`` going up); ``linked`` is still set.
-The link way is the lowest invalid way, else the tree victim, and it is touched. The link
-PLRU is touched only when a link is written.
+A stream makes a forward link when it becomes confirmed and ``linked`` is 0, and at every
+migration (which keeps ``linked`` at 1). The forward link goes into set ``set + 1`` (dir up) or
+``set - 1`` (dir down), modulo 64, with the tag of region ``region + 1`` or ``region - 1`` as its
+key. No link is made past either end of the address space (region 0 going down, region
+``2^40 - 1`` going up); ``linked`` is still set.
 
-A link never outlives its stream. An allocation that evicts a valid entry ``{s, v}`` clears
-the links naming it (up links with way ``v`` in set ``s + 1``, down links with way ``v`` in set
-``s - 1``), and a migration clears the link it used. All link changes of one event are made
-together at the end of its T stage, clears first.
+A migration in the stream's direction (link direction equal to ``dir`` after the step) also
+makes a return link for the region just left, in the set on the other side, so that a pattern that steps
+back over the boundary finds its stream again. A migration against the stream's direction
+makes only the forward link, which then points from the region just left.
+
+A link's flops hold the way of the entry it names and the side that entry is on: up for an
+entry in the set below the link, down for one in the set above. A forward link of a stream
+going up is therefore an up link, and its return link a down link. The forward link's way is
+the lowest invalid way of its set, else the tree victim. The return link's way is the lowest
+invalid way of its set other than the forward link's way, else the tree victim, and when that
+is the forward link's way, the other way of the same pair. The two links therefore sit in
+different banks and are written in the same cycle. Each written way is touched in its own
+set's PLRU, which is touched only when a link is written.
+
+A link never outlives its stream. An allocation or a migration whose new way holds a valid
+entry ``{s, v}`` clears the links naming it (up links with way ``v`` in set ``s + 1``, down links
+with way ``v`` in set ``s - 1``). A migration clears the links naming the entry it leaves in the
+same way, the link it used among them. All link changes of one event lie within two sets of
+its own and are made together at the end of its T stage, clears first.
 
 Issue side
 ----------
@@ -228,27 +247,39 @@ adder. The rules are in the interface notes because they set the order of reques
 The duplicate filter holds the last 32 addresses sent on into O, first in first out. The
 credit counter starts at 8 (``PF_CREDITS``).
 
-A stream that stops keeps its slot until its entry is evicted or it loses its confirmation.
-Its lead stays at the prefetch distance, so the slot issues nothing more. With every slot held
-so, a newly confirmed stream gets no slot until one of them is freed. We keep this because a
-stopped stream's entry ages out of its set under the PLRU as new streams arrive.
+A stream that stops keeps its slot until its entry is evicted, it loses its confirmation or
+its slot is replaced. Its lead stays at the prefetch distance, so the slot issues nothing
+more. Each slot has a referenced bit, set whenever a training event of its stream touches it.
+A newly confirmed stream that finds no free slot takes the lowest-numbered slot whose
+referenced bit is 0. When every referenced bit is 1, none is replaced and every referenced bit
+is cleared, so the slots whose streams then go quiet are the next to be replaced. A stream's
+entry can stay valid long after the stream ends when later traffic uses other sets, so
+waiting for eviction alone could leave every slot idle while live streams get no
+prefetches.
 
 Clocks and resets
 -----------------
 
-=========  ================  ==========================================
-clock      period            domain
-=========  ================  ==========================================
-``clk``    1.176 ns          everything but the register-port bridge
-``reg_clk``  10 ns           register-port bridge, asynchronous to clk
-=========  ================  ==========================================
+===========  ========  ==========================================
+clock        period    domain
+===========  ========  ==========================================
+``clk``      1.176 ns  everything but the register-port bridge
+``reg_clk``  10 ns     register-port bridge, asynchronous to clk
+===========  ========  ==========================================
 
 Modes are ``func`` and ``shift``. In shift, ``scan_en`` is 1 and both clocks run at 10 ns.
 ``rst_n`` resets the clk domain and ``reg_rst_n`` the reg_clk domain; each is synchronised in
 its own domain by two flops and then used as a synchronous reset, since no ASAP7 scan flop has
-an asynchronous reset. The handshake outputs are also forced low by the raw reset pins next to
-the pins (``tr_ready`` and ``pf_req_valid`` by ``rst_n``, ``reg_ack`` by both), and the same
-gated signals qualify the internal writes.
+an asynchronous reset. The handshake outputs are also forced low by the raw reset pin of their
+own domain next to the pins (``tr_ready`` and ``pf_req_valid`` by ``rst_n``, ``reg_ack`` by
+``reg_rst_n``), and the same gated signals qualify the internal writes.
+
+``rst_n`` does not reach ``reg_ack``. A raw reset of the other domain, gating a one-cycle pulse,
+could reach the requester's flop and the bridge's own flop on opposite sides of a reg_clk edge,
+so that one sees the acknowledge and the other does not. Instead the clk domain's synchronised
+reset crosses into reg_clk through a two-flop synchroniser, and while it is seen there no new
+acknowledge pulse starts. A pulse that has started always completes, and the bridge ends its
+request with the pulse it drives, not with the gated pin.
 
 Each reset synchroniser has two flops and a third that holds the synchronous reset, so a
 domain's reset acts three to four edges after its pin falls and ends three to four edges after

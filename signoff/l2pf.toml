@@ -2,10 +2,14 @@ include = "signoff/l2pf.limits.toml"
 design = "design.json"
 patience = 4
 
+# signoff run ... -D build=build/OTHER judges a trial's databases
+[vars]
+build = "build/l2pf"
+
 [files]
-synth = "build/l2pf/1_synth.v"
-odb = "build/l2pf/6_final.odb"
-gds = "build/l2pf/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
