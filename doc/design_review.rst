@@ -50,18 +50,19 @@ commit named in the README.
      - A read acknowledged on the clk side is torn when ``rst_n`` clears the acknowledge level
        and read-data hold while the bridge has already sampled the acknowledge.
      - high
-     - The clk half of the handshake is not cleared while a request is pending, ``reg_ack`` is
-       forced low by both raw resets at the pin, and a pending write is written again after the
-       reset.
+     - The clk half of the handshake is not cleared while a request is pending, and a pending
+       write is written again after the reset. ``reg_ack`` was first forced low by both raw
+       resets at the pin; since DR-16 only ``reg_rst_n`` does that, and ``rst_n`` stops new
+       pulses through a synchroniser.
      - bench run ``reset_clk`` (``rst_n`` at every clk phase of a read and a write)
      - bench passes
    * - DR-05
      - With a two-flop synchroniser and a synchronous clear, the handshake outputs stay open
        for two edges into a reset, so events and requests are lost.
      - medium
-     - ``tr_ready``, ``pf_req_valid`` and ``reg_ack`` are forced low by the raw resets next to
-       their pins, with a bounded delay in the constraints, and the same gated signals qualify
-       the internal writes.
+     - ``tr_ready`` and ``pf_req_valid`` are forced low by raw ``rst_n`` and ``reg_ack`` by raw
+       ``reg_rst_n`` next to their pins, with a bounded delay in the constraints, and the same
+       gated signals qualify the internal writes (DR-16 took ``rst_n`` off ``reg_ack``).
      - bench runs ``reset_clk`` and ``reset_reg``; the constraints' reset section
      - bench passes; the bound into reg_ack is open
    * - DR-06

@@ -18,6 +18,10 @@ Requirements on the neighbours
 - The register requester holds ``reg_req`` and its payload until ``reg_ack``, then drops
   ``reg_req`` for at least one ``reg_clk`` cycle.
 - ``scan_en`` is 0 in functional operation.
+- At power-up both resets are asserted, and ``reg_rst_n`` is held low for at least three
+  ``reg_clk`` cycles while ``rst_n`` is low. The clk half of the register handshake is not
+  cleared by ``rst_n``, so only the bridge's reset, seen in the clk domain while the clk reset
+  is in effect, clears a write replay left in an unknown state at power-up.
 
 Timing at the boundary
 ----------------------

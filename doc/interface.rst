@@ -252,16 +252,18 @@ reset is seen in reg_clk.
   Credit returns during the reset are ignored.
 - The clk half of the register handshake is not cleared while a request is pending, so a
   four-phase transfer is never torn. ``reg_ack`` is not forced by ``rst_n``: a pulse that has
-  started when ``rst_n`` falls completes, and an acknowledge for an access performed before the
-  reset, or replayed after it, starts only once the clk reset is no longer seen in reg_clk,
-  that is two to three reg_clk edges after the clk domain's synchronised reset has ended. A register access that the clk side had not performed
+  started when ``rst_n`` falls completes. Until the clk domain's synchronised reset is seen in
+  reg_clk, two to three reg_clk edges after it begins, the bridge can still acknowledge an
+  access that the clk side performed before the reset. From then on no pulse starts until the
+  clk reset is no longer seen in reg_clk, two to three reg_clk edges after it ends. A register access that the clk side had not performed
   when its reset began is performed after the reset ends. A read returns the value from the
   cycle in which the clk side performed it.
 - A write that the clk side performed before its reset began is written again once the reset
-  ends when the request was still pending at the clk side then. So a write whose ``reg_ack``
-  had not been taken when ``rst_n`` fell is in effect after the reset, and one whose
-  ``reg_ack`` was taken more than three clk cycles before ``rst_n`` fell is cleared by it.
-  Between the two, either outcome can occur.
+  ends when its acknowledge level was still up at the clk side then, whether or not the
+  requester has since taken ``reg_ack`` and dropped its request. So a write whose ``reg_ack``
+  is taken more than one clk cycle after ``rst_n`` falls, or later, is in effect after the
+  reset, and one whose ``reg_ack`` was taken more than three clk cycles before ``rst_n`` fell
+  is cleared by it. Between the two, either outcome can occur.
 - ``tr_ready`` is 1 in the first cycle after the synchronised reset ends, and an event offered
   then is accepted.
 
@@ -273,6 +275,12 @@ reset is seen in reg_clk.
   acknowledge is low, and then takes one offered in the first reg_clk cycle after its reset
   ends.
 - The clk domain, its registers and the traffic are not affected.
+
+Both resets together:
+
+- Every register returns to its reset value. The bridge's reset, seen in the clk domain
+  through a synchroniser, cancels a pending replay, so no write is written again and the
+  requester gets no ``reg_ack`` for an access in flight.
 
 Scan
 ----

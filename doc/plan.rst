@@ -225,7 +225,9 @@ going up is therefore an up link, and its return link a down link. The forward l
 the lowest invalid way of its set, else the tree victim. The return link's way is the lowest
 invalid way of its set other than the forward link's way, else the tree victim, and when that
 is the forward link's way, the other way of the same pair. The two links therefore sit in
-different banks and are written in the same cycle. Each written way is touched in its own
+different banks and are written in the same cycle. When no forward link is made (a migration
+into the first or last region of the address space), the return link's way is chosen like a
+forward link's. Each written way is touched in its own
 set's PLRU, which is touched only when a link is written.
 
 A link never outlives its stream. An allocation or a migration whose new way holds a valid

@@ -16,13 +16,19 @@ ordering rule, which makes every event see the tables as all older events left t
 pipeline around the tables is modelled cycle by cycle:
 
 - the 4-entry intake, ``tr_ready`` from the intake count at the start of the cycle, and
-  the hold of a missing event in M while S or T holds a non-dropped event of a set next
-  to its own
+  the hold of a missing event in M while S or T holds a non-dropped event whose set is
+  one or two sets from its own
 - the kinds hit, migrate, allocate and drop, victim choice (lowest invalid way, else the
-  tree PLRU), stream and link valid bits, link creation and clears, and training
-- the slot stage three cycles after the event left M, the round-robin grant, the
-  grant and slot-stage combination rules, the 32-entry filter, the request register, the
-  credit counter and the stall
+  tree PLRU), stream and link valid bits, and training with the direction kept at a
+  migration
+- forward links, and the return link of a migration in the stream's direction with its
+  own way choice (another way than the forward link, the other way of the pair when the
+  tree points at it), and the clears of the links naming an evicted entry or the entry
+  that a migration leaves
+- the slot stage three cycles after the event left M with the referenced bits and the
+  replacement of an unreferenced slot, the round-robin grant, the grant and slot-stage
+  combination rules, the 32-entry filter, the request register, the credit counter and
+  the stall
 - the counters EVENTS, ALLOCS, MIGRATIONS, ISSUED and DUPLICATES
 
 Every cycle computes all next-state values from the current state and then updates them
@@ -30,11 +36,13 @@ together, as the hardware does. ``NUM_SLOTS`` is a constant at the top of the fi
 
 The model asserts the invariants that the specification states or implies:
 
-- a valid link names a valid stream entry, and no set holds two links with the same key
-  and direction
+- a valid link names a valid stream entry, and that entry holds the region next to the
+  link's key (the region below it for an up link, above it for a down link)
+- no set holds two links with the same key and direction, and the forward and return
+  link of one event are in different ways
 - one region is held in at most one way
-- no two slots hold the same stream id, and every valid slot names a confirmed stream
-  as of the event in the slot stage
+- no two slots hold the same stream id, every valid slot names a confirmed stream as of
+  the event in the slot stage, and a free slot is never referenced
 - the credit count stays within 0 to 8, the lead within 0 to 15, and every state field
   fits its width in the state word
 
@@ -92,29 +100,34 @@ the bench reads them through the register port.
 Cases
 -----
 
-==================  ======  ======  ========  ======  =======  ==  =====================================
-case                events  cycles  requests  CONFIG  CONTROL  D   content
-==================  ======  ======  ========  ======  =======  ==  =====================================
-``workload``        10000   10126   6168      0x642   0x7      12  sustained traffic, see below
-``latency``         14      248     9         0x642   0x3      10  one +1 stream, events 17 cycles apart
-``patterns``        289     1163    229       0x642   0x3      10  strides and multi-stride patterns
-``crossing``        662     1390    618       0x642   0x3      12  streams crossing regions
-``crossing_cross``  662     1390    634       0x642   0x7      12  the same trace with ``cross_region``
-``hazards``         920     2964    626       0x6F2   0x3      6   events close behind table changes
-``filter_credit``   312     1261    186       0x681   0x7      40  duplicates, credit stall, full slots
-``edges``           257     461     168       0x642   0x7      10  ends of the address space
-``random_1``        400     825     288       0x642   0x3      12  random mix, seed 1
-``random_2``        400     962     337       0x561   0x7      20  random mix, seed 2
-``patterns_1``      2072    2325    879       0x642   0x3      16  24 multi-stride streams, all slots
-``crossing_1``      4294    4467    344       0x641   0x3      12  four links into every set
-==================  ======  ======  ========  ======  =======  ==  =====================================
+===================  ======  ======  ========  ======  =======  ===  =====================================
+case                 events  cycles  requests  CONFIG  CONTROL  D    content
+===================  ======  ======  ========  ======  =======  ===  =====================================
+``workload``         10000   10126   6168      0x642   0x7      12   sustained traffic, see below
+``latency``          14      248     9         0x642   0x3      10   one +1 stream, events 17 cycles apart
+``patterns``         289     1163    229       0x642   0x3      10   strides and multi-stride patterns
+``patterns_1``       2072    2364    892       0x642   0x3      16   24 multi-stride streams, all slots
+``patterns_2``       199     441     94        0x642   0x3      10   slot replacement
+``crossing``         662     1390    618       0x642   0x3      12   streams crossing regions
+``crossing_cross``   662     1390    634       0x642   0x7      12   the same trace with ``cross_region``
+``crossing_1``       4294    5076    1446      0x641   0x3      12   four links into every set
+``crossing_2``       1440    3170    1190      0x642   0x3      10   patterns stepping back over boundaries
+``hazards``          920     2964    646       0x6F2   0x3      6    events close behind table changes
+``hazards_1``        641     1845    274       0x642   0x3      10   crossing behind a confirmation,
+                                                                      overwritten tags and link keys
+``filter_credit``    312     1688    296       0x681   0x7      40   duplicates, credit stall, full slots
+``filter_credit_1``  74      519     13        0x642   0x3      240  slot overtaken by demand
+``edges``            257     462     168       0x642   0x7      10   ends of the address space
+``random_1``         400     823     247       0x642   0x3      12   random mix, seed 1
+``random_2``         400     904     316       0x561   0x7      20   random mix, seed 2
+===================  ======  ======  ========  ======  =======  ===  =====================================
 
 - ``workload`` offers one event in every cycle from 16 interleaved streams: plain strides
   of both signs, the multi-stride patterns -1, -1, +6 and -1, +3 and their mirrors, and a
   four-stride pattern. The streams cross 267 regions between them. The generator orders
-  the events so that no missing event follows an event of an adjacent set within two
-  places, so the run has no hold. The model accepts 8000 events in cycles 1000 to 8999,
-  that is 1000 per 1000 cycles.
+  the events so that no missing event follows an event one or two sets from its own
+  within two places, so the run has no hold. The model accepts 8000 events in cycles
+  1000 to 8999, that is 1000 per 1000 cycles.
 - ``latency`` confirms its stream with the ninth event, accepted in cycle 136. The first
   request is sent in cycle 144, 8 cycles later.
 - ``patterns`` covers +1, -1, +3, -1, -1, +6, -1, +3, their mirrors, two patterns with
@@ -129,7 +142,8 @@ case                events  cycles  requests  CONFIG  CONTROL  D   content
 - ``hazards`` places same-stream, same-line, same-set and next-set events at distances 1
   to 4 after an allocation, and new-region, old-region and next-link events at distances
   1 to 4 after a migration and after a link creation (demand miss, prefetched-line hit,
-  both directions). It also contains two streams converging on one region from either
+  both directions). An old-region event enters the region left behind again through the
+  return link. It also contains two streams converging on one region from either
   side, an evicted linked stream whose next region is then touched, confirmed streams with
   live slots evicted by an allocation and by a migration, a burst of misses in adjacent
   sets that fills the intake, a dropped event in front of a crossing, a hit with delta 0
@@ -138,8 +152,9 @@ case                events  cycles  requests  CONFIG  CONTROL  D   content
   and free their slots for the next scenario.
 - ``filter_credit`` has two streams issuing the same lines, many streams at once against
   a long credit delay, re-anchoring behind lines already sent, a re-anchor after more than
-  32 other inserts, more confirmed streams than slots, and a slotless stream that migrates
-  over the stream in slot 0 and takes that slot in the same slot-stage step.
+  32 other inserts, more confirmed streams than slots, which take the slots of streams
+  that went quiet, and a slotless stream that migrates over the stream in slot 0 and takes
+  that slot in the same slot-stage step.
 - ``edges`` runs streams in the top and bottom regions and streams crossing into them
   with ``cross_region`` set. The slots stop at line 2^46 - 1 and line 0, no link is made
   past either end, and events on both sides of the set wrap (sets 63 and 0) hold each
@@ -158,16 +173,86 @@ command                                                   result
 ``python3 model/gen_cases.py --check``                    regenerates in memory, fails on any
                                                           difference or missing file
 ``python3 model/test_model.py``                           direct checks of the model against
-                                                          hand-worked figures
+                                                          hand-worked figures and the properties
+                                                          of the plan cases below
 ``python3 model/l2pf_model.py tests/cases/NAME --trace``  replays one case, one line per cycle, and
                                                           compares with its files
 ========================================================  =========================================
 
-All cases regenerate in about 5 s. The generator fails if a case does not show what it is
-written for: no retraining in the crossing cases, the 8-cycle latency, no hold and 1000
-events per 1000 cycles in the workload, a stall, a duplicate and full slots in
-``filter_credit``, and no request for an evicted stream after its eviction reaches the
-slot stage in ``hazards``.
+All cases regenerate in about 9 s, and the model checks take about 1 s. The generator
+fails if a case does not show what it is written for: no retraining in the crossing cases,
+the 8-cycle latency, no hold and 1000 events per 1000 cycles in the workload, a stall, a
+duplicate and full slots in ``filter_credit``, no request for an evicted stream after its
+eviction reaches the slot stage in ``hazards``, and the outcomes of the plan cases in
+``hazards_1``, ``crossing_2``, ``filter_credit_1`` and ``patterns_2`` listed below.
+
+Plan cases
+~~~~~~~~~~
+
+Six cases come from a second reading of the plan and the interface notes. Each has a model
+check in ``model/test_model.py`` that tests the outcome on the model's state or requests,
+a replay case whose generator asserts the same outcome, and a bench run that compares the
+RTL with that case in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - case
+     - outcome required
+     - covered by
+   * - Line 63 of region R confirms an ascending stream, and line 64 is accepted in the
+       next cycle
+     - line 64 is held until the confirming event has left T, then migrates the stream with
+       its strides (no allocation)
+     - ``test_crossing_right_behind_the_confirming_event``, ``hazards_1`` (both
+       directions, demand miss and prefetched-line hit), ``+test=hazards``
+   * - An allocation evicts region Y, or a link write replaces key K, and Y or K is touched
+       1 to 4 events later
+     - the touch misses and allocates. The overwritten tag and key are never seen, and the
+       stream that lost its link keeps its entry
+     - ``test_overwritten_tag_and_link_are_not_seen``, ``hazards_1``, ``+test=hazards``
+   * - ``rst_n`` falls around a register access
+     - a pulse in flight completes and lasts one reg_clk cycle, a write not acknowledged
+       at the fall is in effect after the reset, and no pulse starts while the clk reset
+       is seen in reg_clk
+     - ``+test=reset_clk`` (register trials), checks of every run
+   * - Demand overtakes a stalled +1 slot across a boundary, ``cross_region`` clear
+     - the slot re-anchors at lead 0 on each matching event. Once the credits return, the
+       requests held in O and F are followed by the four lines after the last demand line,
+       in region R + 1
+     - ``test_overtaken_slot_reanchors_ahead_in_the_next_region``, ``filter_credit_1``,
+       ``+test=filter_credit``
+   * - -1, -1, +6 (lines 60, 59, 58, 64, 63, 62, 68 and so on) over several boundaries, and
+       the mirror downward
+     - no allocation after confirmation, every step back migrates through the return link,
+       the strides and dir stay, and requests reach the last region
+     - ``test_step_back_over_the_boundary_keeps_the_stream``,
+       ``test_return_link_way_choice``, ``crossing_2``, ``+test=crossing``
+   * - 18 confirmed streams go quiet and more confirm
+     - the 19th clears every referenced bit and gets no slot. Later ones take the
+       lowest unreferenced slot, also in a cycle in which that slot is granted, whose
+       request is still sent
+     - ``test_unreferenced_slot_is_replaced``, ``patterns_2``, ``+test=patterns``
+
+Each model check was seen to fail once with the model's rule broken on purpose in a copy of
+the model, and passes with the model as it stands:
+
+=============================================================  ================================================
+rule broken in the copy                                        model check that failed
+=============================================================  ================================================
+hold only for events two sets away                             ``test_crossing_right_behind_the_confirming_event``,
+                                                               ``test_miss_behind_own_event_is_held_two_cycles``
+hold only for events one set away                              ``test_miss_two_sets_from_an_older_event_is_held``
+allocation over a valid entry keeps the old tag                ``test_overwritten_tag_and_link_are_not_seen``
+link written over a valid link keeps the old key               ``test_overwritten_tag_and_link_are_not_seen``
+a matching event at lead 0 leaves the slot where it is         ``test_overtaken_slot_reanchors_ahead_in_the_next_region``
+no return link                                                 ``test_step_back_over_the_boundary_keeps_the_stream``
+dir set to the link's direction at a migration                 ``test_step_back_over_the_boundary_keeps_the_stream``
+links naming the entry a migration leaves not cleared          ``test_step_back_over_the_boundary_keeps_the_stream``
+return link left in the forward link's way                     ``test_return_link_way_choice``
+highest unreferenced slot replaced                             ``test_unreferenced_slot_is_replaced``
+=============================================================  ================================================
 
 Testbench
 ---------
@@ -204,12 +289,25 @@ These checks hold in every run:
 
 - ``tr_ready`` and ``pf_req_valid`` are 0 at every edge while ``rst_n`` is 0, and right after
   it falls
-- ``reg_ack`` is 0 while either reset is 0, comes only for a pending access, once per access,
-  and within 64 ``reg_clk`` cycles
+- ``reg_ack`` is 0 while ``reg_rst_n`` is 0, comes only for a pending access, once per
+  access, and within 64 ``reg_clk`` cycles
+- a ``reg_ack`` pulse rises at a ``reg_clk`` edge and lasts one ``reg_clk`` cycle, within
+  0.5 ns. Only ``reg_rst_n`` may end it early, so a pulse in flight when ``rst_n`` falls
+  completes
+- no ``reg_ack`` pulse starts while the clk reset is surely seen in reg_clk. The bench takes
+  the clk domain to be in reset from the fourth ``clk`` edge after ``rst_n`` falls to the
+  third after it rises, samples that at every ``reg_clk`` edge, and flags a pulse that rises
+  after three such samples in a row. This allows one edge for the synchroniser's slow case
+  and one for a registered decision
 - a request never repeats the address of one of the 32 requests before it (since the last
   reset or flush), and its hint is 0 or 1
 - ``pf_req_addr`` and ``pf_req_hint`` do not change in a cycle with ``pf_req_valid`` at 0
 - a watchdog stops a run that makes no progress
+
+The two ``reg_ack`` pulse checks above were seen to fail in the reset_clk run on copies of the
+bench kept outside the repository: one gates ``reg_ack`` with ``rst_n`` at the pin, as the
+earlier rule did, and gives pulses of 5 to 9 ns, and one adds a pulse while the clk reset is
+seen in reg_clk.
 
 A mismatch prints a line starting with ``BENCH FAIL`` that gives the case, the cycle and the
 expected and seen values. The run goes on to report more, prints at most 12 of them and ends
@@ -225,11 +323,12 @@ plusargs                   what it checks
                            throughput figure and the steady window for power.
 ``+test=latency``          replay of ``latency``. Prints the cycles from the acceptance of the
                            confirming event to its first request.
-``+test=patterns``         replays of ``patterns`` and ``patterns_1``, each after a reset
-``+test=crossing``         replays of ``crossing``, ``crossing_cross`` and ``crossing_1``, each
-                           after a reset
-``+test=filter_credit``    replay of ``filter_credit``
-``+test=hazards``          replay of ``hazards``
+``+test=patterns``         replays of ``patterns``, ``patterns_1`` and ``patterns_2``, each after
+                           a reset
+``+test=crossing``         replays of ``crossing``, ``crossing_cross``, ``crossing_1`` and
+                           ``crossing_2``, each after a reset
+``+test=filter_credit``    replays of ``filter_credit`` and ``filter_credit_1``
+``+test=hazards``          replays of ``hazards`` and ``hazards_1``
 ``+test=edges``            replay of ``edges``
 ``+test=registers``        directed checks of the register port, listed below
 ``+test=reset_clk``        ``rst_n`` alone, listed below
@@ -240,21 +339,41 @@ plusargs                   what it checks
 
 ``+test=replay +case=NAME`` replays any case folder. It is not one of the signed-off runs.
 
-Two more cases are replayed by the runs above:
+The numbered cases are replayed by the runs above:
 
 - ``patterns_1`` runs 24 streams of eight multi-stride patterns at once, in three sets with
   every way used, so all 18 slots hold patterns whose steady strides repeat two or three
   times. Two or three events of one stream come back to back, so the state of every way is
-  forwarded. The streams of one set are then evicted, and slotless streams take the freed
-  slots. The whole is repeated with the sets filled in turn, which gives every slot a stream
-  of another way.
+  forwarded. The slotless streams take the slots of unreferenced streams, and the streams
+  of one set are then evicted, so slotless streams also take freed slots. The whole is
+  repeated with the sets filled in turn, which gives every slot a stream of another way.
+- ``patterns_2`` confirms 18 streams, which then go quiet, and a 19th, which finds every
+  slot referenced and clears the bits. Slot 0 is re-anchored by a jump of its stream, and
+  the 19th stream's next event replaces it in a cycle in which slot 0 is granted. A 20th
+  stream takes slot 1, and a 21st takes slot 4 after events of the streams in slots 2 and 3
+  have referenced them.
 - ``crossing_1`` makes four links into every one of the 64 sets, two from each side. One
   stream from each side shares its key with the other side, and the one that crosses made
   the link in way 3. A random number of older entries in each set, and a random order of the
   sets and of the two sides, make the links name many ways and put events of either
   direction next to each crossing. After the crossings, the regions left behind are touched
-  again and must miss. The entries made by the crossings are then evicted and their regions
-  touched again, so a link that a migration failed to clear would show as a migration.
+  again and are entered through the return links. The entries made by the crossings are
+  then evicted and their regions touched again, so a link that a migration failed to clear
+  would show as a migration.
+- ``crossing_2`` runs -1, -1, +6 and -1, +3 upward and their mirrors downward over three
+  boundaries each, once with two idle cycles between events and once back to back,
+  where every crossing and step back is held. Every step back is a migration against the
+  stream's direction. Four streams of the set below the first region fill the set where
+  its return links go, so one return link takes the other way of its pair.
+- ``hazards_1`` confirms a stream with the event at line 63 (or line 0 going down) and
+  offers the next line, in the next region, in the following cycle, as a demand miss and as
+  a prefetched-line hit. It then evicts region Y from way 0 of a full set and touches Y 1 to
+  4 events later, and writes a fifth link over the oldest of four in one set and touches
+  the old key's region 1 to 4 events later.
+- ``filter_credit_1`` runs one +1 stream with a credit delay of 240 cycles and
+  ``cross_region`` clear. The credits run out after eight requests while demand passes the
+  slot and crosses into the next region. When the credits return, the two requests held in
+  O and F are sent, and then the four lines after the last demand line.
 
 The registers run checks:
 
@@ -295,11 +414,16 @@ The reset_clk run checks ``rst_n`` alone:
   ``patterns`` is replayed in full on the same block, with no further reset, and must match.
 - Against a register read and a register write of CONFIG: ``rst_n`` falls at every ``clk``
   cycle from 3 cycles before ``reg_req`` rises to 30 cycles after the latest ``reg_ack`` of an
-  undisturbed access, for 5 and for 24 cycles. Every access gets exactly one ``reg_ack``. A
-  write whose ``reg_ack`` was not taken when ``rst_n`` fell is in effect after the reset, one
-  taken more than three cycles before is cleared, and either outcome is accepted between the
-  two. A read returns the old value when acknowledged before the fall, the reset value when it
-  started after the fall, and one of the two otherwise. The event offered during each reset is
+  undisturbed access, for 5 and for 48 cycles. The longer reset is seen in reg_clk for
+  several ``reg_clk`` edges. Every access gets exactly one ``reg_ack``. A write whose
+  ``reg_ack`` was not taken when ``rst_n`` fell is in effect after the reset, also when its
+  pulse was in flight at the fall, one taken more than three cycles before is cleared, and
+  either outcome is accepted between the two. A read returns the old value when acknowledged
+  before the fall, the reset value when it started after the fall, and one of the two
+  otherwise. The run fails if no trial had a pulse in flight at the fall or an access open
+  while the clk reset was surely seen, and it prints how many pulses were in flight, how many
+  started after the fall and before the rise, and at how many ``reg_clk`` edges an access was
+  open while the clk reset was surely seen. The event offered during each reset is
   accepted within 4 edges of the rise, and EVENTS then reads 1. The run prints how many trials
   fell into each of these cases and with which outcome.
 

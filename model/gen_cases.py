@@ -288,7 +288,7 @@ def case_filter_credit():
     events += gap(interleave(others, idle=1), 10)
     events += [(150, 0, late[-1] - 2)]
 
-    # more confirmed streams than slots: the last ones get none
+    # more confirmed streams than slots: the later ones take the slots of streams that went quiet
     crowd = [walk(line(region_at(0x6500 + k, (3 * k) % 64), 10), [1], 6) for k in range(model.NUM_SLOTS + 4)]
     events += gap(interleave(crowd, idle=0), 100)
 
@@ -454,7 +454,7 @@ def case_links():
             entered.append((target, crossing))
         events += gap(interleave(streams), 4)
 
-        # the regions the crossing streams left are missing now
+        # the regions the crossing streams left are entered again, through the return links
         for target, crossing in entered:
             events += [(0, 0, addresses[0] + (2 if addresses[1] > addresses[0] else -2)) for addresses in crossing]
 
@@ -474,6 +474,197 @@ def case_links():
 def check_links(result):
     kinds = [record.kind for record in result.records]
     assert kinds.count(model.MIGRATE) >= 3 * 64, kinds.count(model.MIGRATE)
+
+
+# CROSSING BEHIND A CONFIRMATION AND OVERWRITTEN TAGS AND LINKS
+
+HAZARD_FILLER = line(region_at(0x4E00, 50), 9)
+CROSS_BEHIND = ((1, 0), (1, 1), (-1, 0), (-1, 1))
+
+
+def confirm_and_cross(tag, direction):
+    region = region_at(tag, 4)
+    if direction > 0:
+        return walk(line(region, 55), [1], 9) + walk(line(region + 1, 0), [1], 6)
+    return walk(line(region, 8), [-1], 9) + walk(line(region - 1, 63), [-1], 6)
+
+
+def case_overwrites():
+    config = model.Config()
+    events = [(0, 0, HAZARD_FILLER)]
+
+    # the event at line 63 confirms the stream and the next line, in the next region, follows in the next cycle
+    for number, (direction, type_) in enumerate(CROSS_BEHIND):
+        stream = confirm_and_cross(0x4801 + number, direction)
+        crossing = events_of(stream)
+        crossing[9] = (0, type_, crossing[9][2])
+        events += gap(crossing, 30)
+        events += retire(stream[-1])
+
+    # an allocation evicts region Y from a full set, and Y is touched 1 to 4 events later: Y must miss
+    for distance in range(1, 5):
+        set_ = 8 + 6 * distance
+        full = [line(region_at(0x4900 + 0x10 * distance + k, set_), 20) for k in range(8)]
+        newcomer = region_at(0x4980 + distance, set_)
+        events += gap(events_of(full, idle=1), 30)
+        events += [(4, 0, line(newcomer, 20))] + [(0, 0, HAZARD_FILLER)] * (distance - 1) + [(0, 0, full[0] + 1)]
+        events += events_of(walk(line(newcomer, 21), [1], 9) + walk(full[0] + 2, [1], 9), idle=1)
+        events += retire(line(newcomer, 29)) + retire(full[0] + 10)
+
+    # a confirmation writes a link over the oldest of four in a full link set, and the region of the old key
+    # is touched 1 to 4 events later: it must be a plain miss, and the old stream keeps its slot
+    for distance in range(1, 5):
+        set_ = 40 + 5 * distance
+        linkers = [walk(line(region_at(0x4A00 + 0x10 * distance + k, set_ - 1), 40), [2], 9) for k in range(5)]
+        events += gap(interleave(linkers[:4], idle=1), 30)
+        events += gap(events_of(linkers[4][:8], idle=1), 8)
+        events += [(4, 0, linkers[4][8])] + [(0, 0, HAZARD_FILLER)] * (distance - 1)
+        events += [(0, 0, line(region_at(0x4A00 + 0x10 * distance, set_), 2))]
+        events += events_of(walk(linkers[0][-1] + 2, [2], 4), idle=1)
+        for stream in linkers:
+            events += retire(stream[-1] + 12)
+    return config, events, 10
+
+
+def check_overwrites(result):
+    records = result.records
+    for number, (direction, _) in enumerate(CROSS_BEHIND):
+        addr = confirm_and_cross(0x4801 + number, direction)[9]
+        record = next(record for record in records if record.addr == addr)
+        assert record.kind == model.MIGRATE and record.match and record.confirmed, "no migration behind a confirmation"
+        confirm = records[record.index - 1]
+        assert confirm.confirmed and not confirm.was_confirmed, "the event before the crossing did not confirm"
+        assert result.accept[record.index] == result.accept[record.index - 1] + 1
+    for distance in range(1, 5):
+        set_ = 8 + 6 * distance
+        evicted = line(region_at(0x4900 + 0x10 * distance, set_), 20)
+        newcomer = next(record for record in records if record.addr == line(region_at(0x4980 + distance, set_), 20))
+        touch = next(record for record in records if record.addr == evicted + 1)
+        assert newcomer.victim == (set_, 0) and touch.index == newcomer.index + distance
+        assert touch.kind == model.ALLOCATE, "an overwritten tag was seen"
+
+        set_ = 40 + 5 * distance
+        old = next(record for record in records if record.confirmed and record.addr >> 6 == region_at(
+            0x4A00 + 0x10 * distance, set_ - 1))
+        new = next(record for record in records if record.confirmed and record.addr >> 6 == region_at(
+            0x4A04 + 0x10 * distance, set_ - 1))
+        touch = next(record for record in records if record.addr == line(region_at(0x4A00 + 0x10 * distance, set_), 2))
+        assert old.forward_link == new.forward_link == (set_, 0) and touch.index == new.index + distance
+        assert touch.kind == model.ALLOCATE, "an overwritten link was used"
+
+
+# STEPPING BACK OVER REGION BOUNDARIES
+
+STEP_BACK_PATTERNS = (([-1, -1, 6], 36), ([1, 1, -6], 27), ([-1, 3], 38), ([1, -3], 25))
+STEP_BACK_SET = 20
+
+
+def step_back_streams(tag):
+    streams = []
+    for number, (pattern, offset) in enumerate(STEP_BACK_PATTERNS):
+        region = region_at(tag + number, STEP_BACK_SET + 8 * number)
+        streams.append(walk(line(region, offset), pattern, 150 if len(pattern) == 3 else 200))
+    return streams
+
+
+def case_step_back():
+    config = model.Config()
+    events = []
+
+    # four streams in the set below the first stream's region fill the set where its return links go
+    fill_set = STEP_BACK_SET - 1
+    events += gap(interleave([walk(line(region_at(0x4B00 + k, fill_set), 10), [1], 10) for k in range(4)]), 0)
+
+    # each pattern once with two idle cycles between events and once back to back, where every crossing and
+    # every step back is held behind the event before it
+    for tag, idle in ((0x4C00, 2), (0x4D00, 0)):
+        for addresses in step_back_streams(tag):
+            events += gap(events_of(addresses, idle=idle), 30)
+    return config, events, 10
+
+
+def check_step_back(result):
+    records = result.records
+    assert result.machine.tables.pair_moves > 0, "no return link moved to the other way of its pair"
+    for tag in (0x4C00, 0x4D00):
+        for addresses in step_back_streams(tag):
+            regions = {addr >> 6 for addr in addresses}
+            own = [record for record in records if record.addr >> 6 in regions]
+            confirm = next(k for k, record in enumerate(own) if record.confirmed)
+            after = own[confirm + 1:]
+            assert all(record.kind in (model.HIT, model.MIGRATE) and record.match and record.confirmed
+                       for record in after), "a stepping stream retrained"
+            pattern = own[confirm].stream.pattern()
+            assert all(record.stream.pattern() == pattern for record in after), "strides changed"
+            back = [record for record in after if record.kind == model.MIGRATE and record.link_up != record.stream.dir]
+            assert len(back) >= 3, "fewer than three step backs"
+            last_region = addresses[-1] >> 6
+            assert any(addr >> 6 == last_region for _, _, addr in result.requests), "requests stopped"
+
+
+# A SLOT OVERTAKEN BY DEMAND ACROSS A BOUNDARY
+
+OVERTAKEN_REGION = region_at(0x4F10, 30)
+OVERTAKEN_DELAY = 240
+
+
+def case_overtaken():
+    config = model.Config()
+    stream = walk(line(OVERTAKEN_REGION, 10), [1], 54 + 20)
+    return config, events_of(stream, idle=1, first_idle=0), OVERTAKEN_DELAY
+
+
+def check_overtaken(result):
+    last = line(OVERTAKEN_REGION + 1, 19)
+    last_accept = result.accept[-1]
+    first_return = result.requests[0][0] + OVERTAKEN_DELAY
+    assert last_accept < first_return, "credits came back before demand crossed"
+    assert sum(cycle < first_return for cycle, _, _ in result.requests) == model.PF_CREDITS
+    later = [addr for cycle, _, addr in result.requests if cycle >= first_return]
+    queued = [addr for addr in later if addr <= last]
+    assert queued == later[:len(queued)] and len(queued) <= 2, "a request behind demand after the queue drained"
+    ahead = later[len(queued):]
+    assert ahead == [last + k for k in range(1, 5)], [hex(addr) for addr in ahead]
+
+
+# MORE CONFIRMED STREAMS THAN SLOTS
+
+def replacement_streams():
+    return [walk(line(region_at(0x4F40 + k, 2 * k), 10), [1], 9) for k in range(model.NUM_SLOTS + 3)]
+
+
+def case_replacement():
+    config = model.Config()
+    streams = replacement_streams()
+    events = []
+    for stream in streams[:model.NUM_SLOTS]:
+        events += gap(events_of(stream), 4)
+
+    # slot 0 is re-anchored and starts issuing, the 19th stream confirms with every slot referenced (all are
+    # cleared), and its next event replaces slot 0 in a cycle in which slot 0 is granted
+    first, nineteenth, twentieth, last = streams[0], streams[18], streams[19], streams[20]
+    events += gap(events_of(nineteenth[:8]), 40)
+    events += [(0, 0, first[-1] + 6), (0, 0, nineteenth[8]), (0, 0, nineteenth[8] + 1)]
+
+    # the 20th takes slot 1, the lowest unreferenced; then slots 2 and 3 are referenced and the 21st takes slot 4
+    events += gap(events_of(twentieth), 40)
+    events += gap(events_of(last[:8]), 40)
+    events += [(4, 0, streams[2][-1] + 1), (4, 0, streams[3][-1] + 1), (4, 0, last[8])]
+    events += events_of(walk(last[8] + 1, [1], 6), idle=2)
+    return config, events, 10
+
+
+def check_replacement(result):
+    machine = result.machine
+    streams = replacement_streams()
+    assert result.slots_replaced == 3 and result.referenced_clears == 1, (result.slots_replaced,
+                                                                         result.referenced_clears)
+    entries = [(2 * k, 0) for k in range(model.NUM_SLOTS + 3)]
+    assert [slot.entry for slot in machine.slots[:5]] == [entries[18], entries[19], entries[2], entries[3], entries[20]]
+    assert len(machine.replaced_at_grant) == 1 and machine.replaced_at_grant[0][1:] == (0, entries[0], entries[18])
+    cycle = machine.replaced_at_grant[0][0]
+    sent = [addr >> 6 for when, _, addr in result.requests if cycle < when <= cycle + 3]
+    assert streams[0][0] >> 6 in sent, "the grant beside the replacement was not sent on"
 
 
 # WORKLOAD
@@ -506,7 +697,7 @@ def case_workload():
 
         def clear(k):
             set_ = (streams[k][position[k]] >> 6) % 64
-            return not misses(k) or all((set_ - other) % 64 not in (1, 63) for other in recent[-2:])
+            return not misses(k) or all((set_ - other) % 64 not in model.HOLD_DISTANCES for other in recent[-2:])
 
         chosen = next((k for k in order if clear(k)), order[0])
         addr = streams[chosen][position[chosen]]
@@ -536,11 +727,15 @@ CASE_LIST = [
     ("latency", case_latency, check_latency),
     ("patterns", case_patterns, None),
     ("patterns_1", case_slots, check_slots),
+    ("patterns_2", case_replacement, check_replacement),
     ("crossing", lambda: case_crossing(False), check_crossing),
     ("crossing_cross", lambda: case_crossing(True), check_crossing),
     ("crossing_1", case_links, check_links),
+    ("crossing_2", case_step_back, check_step_back),
     ("hazards", case_hazards, check_hazards),
+    ("hazards_1", case_overwrites, check_overwrites),
     ("filter_credit", case_filter_credit, check_filter_credit),
+    ("filter_credit_1", case_overtaken, check_overtaken),
     ("edges", case_edges, check_edges),
     ("random_1", lambda: case_random(1), None),
     ("random_2", lambda: case_random(2), None),

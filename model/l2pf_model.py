@@ -14,6 +14,7 @@ INTAKE_DEPTH = 4
 FILTER_ENTRIES = 32
 PF_CREDITS = 8
 M_TO_U_CYCLES = 3
+HOLD_DISTANCES = (1, 2, SETS - 2, SETS - 1)
 
 NEW, LEARN_S0, LEARN_S1, LEARN_T1, VERIFY, CONFIRMED = range(6)
 DROP, HIT, ALLOCATE, MIGRATE = range(4)
@@ -210,6 +211,8 @@ class Record:
     victim: tuple = None
     old_entry: tuple = None
     link_up: int = 0
+    forward_link: tuple = None
+    return_link: tuple = None
     trained: bool = False
     was_confirmed: bool = False
     confirmed: bool = False
@@ -236,6 +239,7 @@ class Tables:
         self.confirmed = set()
         self.allocations = 0
         self.migrations = 0
+        self.pair_moves = 0
 
     def lookup(self, set_, tag):
         hits = [way for way in range(STREAM_WAYS) if self.valid[set_][way] and self.tag[set_][way] == tag]
@@ -260,18 +264,32 @@ class Tables:
                 if self.link_valid[link_set][j] and self.link_way[link_set][j] == way and self.link_up[link_set][j] == up:
                     self.link_valid[link_set][j] = False
 
-    def make_link(self, set_, way, stream, region):
-        target = region + 1 if stream.dir else region - 1
-        if not 0 <= target < REGION_LIMIT:
-            return
-        link_set = target % SETS
-        assert link_set == (set_ + (1 if stream.dir else -1)) % SETS
-        j = choose_way(self.link_valid[link_set], self.link_plru[link_set], 2)
-        self.link_key[link_set][j] = target >> 6
+    def write_link(self, key_region, way, up, other_way=None):
+        """Link to the entry in way that lies next to key_region: below it (up) or above it (down)."""
+        link_set = key_region % SETS
+        valid = self.link_valid[link_set]
+        j = next((k for k in range(LINK_WAYS) if not valid[k] and k != other_way), None)
+        if j is None:
+            j = plru_victim(self.link_plru[link_set], 2)
+            if j == other_way:
+                j ^= 1
+                self.pair_moves += 1
+        self.link_key[link_set][j] = key_region >> 6
         self.link_valid[link_set][j] = True
         self.link_way[link_set][j] = way
-        self.link_up[link_set][j] = stream.dir
+        self.link_up[link_set][j] = up
         plru_touch(self.link_plru[link_set], j, 2)
+        return link_set, j
+
+    def make_links(self, record, way, stream, region):
+        """Forward link of the stream, and on a migration in its direction the return link."""
+        step = 1 if stream.dir else -1
+        forward_way = None
+        if 0 <= region + step < REGION_LIMIT:
+            record.forward_link = self.write_link(region + step, way, stream.dir)
+            forward_way = record.forward_link[1]
+        if record.kind == MIGRATE and record.link_up == stream.dir:
+            record.return_link = self.write_link(region - step, way, 1 - stream.dir, forward_way)
 
     def take_way(self, set_, tag, record):
         way = choose_way(self.valid[set_], self.plru[set_], 3)
@@ -310,7 +328,7 @@ class Tables:
             record.link_up = up
             self.valid[old_set][old_way] = False
             self.confirmed.discard((old_set, old_way))
-            old = dataclasses.replace(self.state[old_set][old_way], dir=up)
+            old = self.state[old_set][old_way]
             assert old.linked
             delta = offset + 64 - old.last if up else offset - 64 - old.last
             way = self.take_way(set_, tag, record)
@@ -343,11 +361,12 @@ class Tables:
         # LINK UPDATE (clears first)
         if record.kind == MIGRATE:
             self.link_valid[set_][link] = False
+            self.clear_links_naming(record.old_entry)
         if record.victim:
             self.clear_links_naming(record.victim)
         if record.kind == MIGRATE or (record.confirmed and not stream.linked):
             stream.linked = 1
-            self.make_link(set_, way, stream, region)
+            self.make_links(record, way, stream, region)
         if record.confirmed:
             self.confirmed.add((set_, way))
         else:
@@ -357,12 +376,19 @@ class Tables:
     def finish(self, record):
         if record.stream is not None:
             record.stream.word()  # fields fit the state word
+        if record.forward_link and record.return_link:
+            assert record.forward_link[1] != record.return_link[1], "forward and return link in one way"
         for link_set in range(record.set - 2, record.set + 3):
             link_set %= SETS
             for j in range(LINK_WAYS):
                 if self.link_valid[link_set][j]:
-                    entry_set = (link_set - 1) % SETS if self.link_up[link_set][j] else (link_set + 1) % SETS
-                    assert self.valid[entry_set][self.link_way[link_set][j]], "valid link names an invalid entry"
+                    up = self.link_up[link_set][j]
+                    entry_set = (link_set - 1) % SETS if up else (link_set + 1) % SETS
+                    entry_way = self.link_way[link_set][j]
+                    assert self.valid[entry_set][entry_way], "valid link names an invalid entry"
+                    key_region = self.link_key[link_set][j] << 6 | link_set
+                    entry_region = self.tag[entry_set][entry_way] << 6 | entry_set
+                    assert entry_region == key_region + (-1 if up else 1), "link names a region not next to its key"
             keys = [(self.link_key[link_set][j], self.link_up[link_set][j])
                     for j in range(LINK_WAYS) if self.link_valid[link_set][j]]
             assert len(keys) == len(set(keys)), "two links with one key and direction"
@@ -385,6 +411,7 @@ class Slot:
     dir: int = 0
     hint: int = 1
     stop: bool = False
+    referenced: bool = False
 
     def stride(self):
         return self.pattern[self.phase]
@@ -405,7 +432,19 @@ def anchor(record, hint):
     addr, rel, stop = next_address(record.addr, stride)
     phase, count, _ = advance(stream.phase, stream.count, stream.n0, stream.n1)
     return Slot(valid=True, entry=record.entry, addr=addr, pattern=stream.pattern(), phase=phase, count=count,
-                lead=0, rel=rel, dir=stream.dir, hint=hint, stop=stop)
+                lead=0, rel=rel, dir=stream.dir, hint=hint, stop=stop, referenced=True)
+
+
+@dataclasses.dataclass
+class SlotAction:
+    """What the slot stage does to one slot: replace it whole, or update it beside a grant."""
+    replace: Slot = None
+    entry: tuple = None
+    rel_step: int = 0
+    lead_step: int = 0
+    hint: int = None
+    referenced: bool = False
+    takes_over: bool = False
 
 
 # CYCLE MODEL AT THE PORTS
@@ -433,6 +472,9 @@ class Model:
         self.holds = 0
         self.stall_cycles = 0
         self.slots_full = 0
+        self.slots_replaced = 0
+        self.referenced_clears = 0
+        self.replaced_at_grant = []
         self.held = False
         self.records = []
         self.cycle = 0
@@ -450,41 +492,51 @@ class Model:
         if not self.config.train_en or not self.tables.misses(addr):
             return False
         set_ = (addr >> 6) % SETS
-        return any(older is not None and older.kind != DROP and (older.set - set_) % SETS in (1, SETS - 1)
+        return any(older is not None and older.kind != DROP and (older.set - set_) % SETS in HOLD_DISTANCES
                    for older in (self.s, self.t))
 
     def slot_stage(self, record):
-        """U actions of one event: {slot: ("replace", new slot) or ("update", id, rel step, lead step, hint)}."""
+        """U actions of one event: ({slot: SlotAction}, whether every referenced bit is cleared)."""
         actions = {}
         holder = {slot.entry: i for i, slot in enumerate(self.slots) if slot.valid}
         assert len(holder) == sum(slot.valid for slot in self.slots), "two slots share an id"
         freed = set()
         if record.victim in holder:
             i = holder.pop(record.victim)
-            actions[i] = ("replace", Slot())
+            actions[i] = SlotAction(replace=Slot())
             freed.add(i)
         if record.kind == MIGRATE and record.old_entry in holder:
             i = holder.pop(record.old_entry)
             holder[record.entry] = i
-            actions[i] = ("update", record.entry, -1 if record.link_up else 1, 0, None)
+            actions[i] = SlotAction(entry=record.entry, rel_step=-1 if record.link_up else 1)
+        clear_referenced = False
         if record.trained:
             hint = 0 if record.stream.conf >= self.config.hint_threshold else 1
             i = holder.get(record.entry)
             if record.confirmed and i is not None:
                 if record.was_confirmed and record.match and self.slots[i].lead > 0:
-                    _, entry, rel_step, _, _ = actions.get(i, ("update", record.entry, 0, 0, None))
-                    actions[i] = ("update", entry, rel_step, -1, hint)
+                    action = actions.get(i, SlotAction(entry=record.entry))
+                    action.lead_step = -1
+                    action.hint = hint
+                    action.referenced = True
+                    actions[i] = action
                 else:
-                    actions[i] = ("replace", anchor(record, hint))
+                    actions[i] = SlotAction(replace=anchor(record, hint))
             elif record.confirmed:
                 free = [j for j, slot in enumerate(self.slots) if not slot.valid or j in freed]
+                unreferenced = [j for j, slot in enumerate(self.slots) if not slot.referenced]
+                self.slots_full += int(not free)
                 if free:
-                    actions[free[0]] = ("replace", anchor(record, hint))
+                    actions[free[0]] = SlotAction(replace=anchor(record, hint))
+                elif unreferenced:
+                    actions[unreferenced[0]] = SlotAction(replace=anchor(record, hint), takes_over=True)
+                    self.slots_replaced += 1
                 else:
-                    self.slots_full += 1
+                    clear_referenced = True
+                    self.referenced_clears += 1
             elif i is not None:
-                actions[i] = ("replace", Slot())
-        return actions
+                actions[i] = SlotAction(replace=Slot())
+        return actions, clear_referenced
 
     def step(self, offer, credit_return):
         """One clk cycle. offer is (addr, type) or None. Returns (accepted, request or None)."""
@@ -526,14 +578,18 @@ class Model:
                 next_f = (self.slots[grant].addr, self.slots[grant].hint)
 
         # SLOTS (grant and U in one cycle)
-        actions = self.slot_stage(self.u) if self.u is not None else {}
+        actions, clear_referenced = self.slot_stage(self.u) if self.u is not None else ({}, False)
         next_slots = []
         for i, slot in enumerate(self.slots):
             action = actions.get(i)
-            if action and action[0] == "replace":
-                next_slots.append(action[1])
+            if action and action.replace is not None:
+                if i == grant and action.takes_over:
+                    self.replaced_at_grant.append((self.cycle, i, slot.entry, action.replace.entry))
+                next_slots.append(action.replace)
                 continue
             new = dataclasses.replace(slot)
+            if clear_referenced:
+                new.referenced = False
             grant_step = 0
             retarget_step = 0
             if i == grant:
@@ -541,17 +597,20 @@ class Model:
                 new.phase, new.count, _ = advance(slot.phase, slot.count, slot.pattern[4], slot.pattern[5])
                 new.lead = min(slot.lead + 1, 15)
             if action:
-                _, new.entry, retarget_step, lead_step, hint = action
-                new.lead += lead_step
+                new.entry = action.entry
+                retarget_step = action.rel_step
+                new.lead += action.lead_step
                 assert 0 <= new.lead <= 15
-                if hint is not None:
-                    new.hint = hint
+                if action.hint is not None:
+                    new.hint = action.hint
+                new.referenced = new.referenced or action.referenced
             new.rel = saturate_rel(slot.rel + grant_step + retarget_step)
             next_slots.append(new)
         if self.u is not None:
             entries = [slot.entry for slot in next_slots if slot.valid]
             assert len(entries) == len(set(entries)), "two slots share an id"
             assert set(entries) <= self.u.confirmed_entries, "slot names an entry that is not a confirmed stream"
+            assert not any(slot.referenced and not slot.valid for slot in next_slots), "free slot referenced"
 
         # TABLE PIPELINE
         leaving = None
@@ -604,8 +663,11 @@ class Result:
     holds: int
     stall_cycles: int
     slots_full: int
+    slots_replaced: int
+    referenced_clears: int
     ready_low: int
     records: list
+    machine: object
 
 
 def run(config, events, delay, cycles=None, margin=8, limit=1_000_000, trace=None, num_slots=NUM_SLOTS):
@@ -659,7 +721,8 @@ def run(config, events, delay, cycles=None, margin=8, limit=1_000_000, trace=Non
         assert next_event == len(events)
     return Result(accept=accept, requests=requests, cycles=cycle, counters=model.counters(), credits=model.credits,
                   credit_error=model.credit_error, holds=model.holds, stall_cycles=model.stall_cycles,
-                  slots_full=model.slots_full, ready_low=ready_low, records=model.records)
+                  slots_full=model.slots_full, slots_replaced=model.slots_replaced,
+                  referenced_clears=model.referenced_clears, ready_low=ready_low, records=model.records, machine=model)
 
 
 def trace_line(cycle, model, ready, credits, accepted, request, credit_in):

@@ -124,15 +124,20 @@ module l2pf #(
   );
 
   // PIN GATING
-  // The raw resets force the handshake outputs low from the pin onwards, and the
-  // gated values qualify the internal transfers so both sides agree on each one.
-  // The synchronised reset keeps them low until the logic behind them has been
-  // cleared, so a pulse that rises before its synchronous clear leaks nothing.
+  // Each raw reset forces the handshake outputs of its own domain low from the pin
+  // onwards. The synchronised reset keeps them low until the logic behind them has
+  // been cleared, so a pulse that rises before its synchronous clear leaks nothing.
+  // On the clk ports the gated values qualify the internal transfers, so both sides
+  // agree on each one.
   assign tr_ready = intake_ready & rst_n & ~reset_next;
   assign push = tr_valid & tr_ready;
   assign pf_req_valid = request_valid & rst_n & ~reset_next;
   assign credit_return = pf_credit & rst_n & ~reset_next;
-  assign reg_ack = ack_pulse & rst_n & reg_rst_n & ~reg_reset_next;
+
+  // rst_n is kept off reg_ack. Cutting a one-cycle pulse, it could reach the requester's
+  // flop and the bridge's on opposite sides of a reg_clk edge, so the bridge instead
+  // starts no pulse while the clk reset is seen in reg_clk.
+  assign reg_ack = ack_pulse & reg_rst_n & ~reg_reset_next;
 
   assign pf_req_addr = request_address;
   assign pf_req_hint = {1'b0, request_hint};
@@ -307,7 +312,6 @@ module l2pf #(
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
     .reg_wdata      (reg_wdata[10:0]),
-    .ack_taken      (reg_ack),
     .ack_pulse      (ack_pulse),
     .reg_rdata      (reg_rdata),
     .clk            (clk),

@@ -7,7 +7,6 @@ module l2pf_reg_bridge (
   input  wire        reg_write,
   input  wire [11:0] reg_addr,
   input  wire [10:0] reg_wdata,
-  input  wire        ack_taken,   // pin-gated reg_ack
   output reg         ack_pulse,
   output reg  [31:0] reg_rdata,
 
@@ -28,6 +27,7 @@ module l2pf_reg_bridge (
   reg  [11:0] payload_address;
   reg  [10:0] payload_wdata;  // the registers hold no higher bit
   wire        ack_seen;
+  wire        clk_reset_seen;
   wire        take;
   wire        capture;
 
@@ -38,11 +38,10 @@ module l2pf_reg_bridge (
   reg  [11:0] stored_address;
   reg  [10:0] stored_wdata;
   reg         replay;
-  reg         request_seen_last;
   wire        request_seen;
+  wire        reg_reset_seen;
   wire        perform;
   wire        replay_now;
-  wire        idle_clear;
 
   // REQUEST SIDE
   l2pf_sync u_ack_sync (
@@ -51,8 +50,15 @@ module l2pf_reg_bridge (
     .data_out (ack_seen)
   );
 
-  assign take = reg_req & ~request_level & ~ack_pulse & ~ack_seen;
-  assign capture = request_level & ack_seen & ~ack_pulse;
+  // The clk reset is seen here only to hold off new pulses, so rst_n never cuts one.
+  l2pf_sync u_clk_reset_sync (
+    .clk      (reg_clk),
+    .data_in  (reset),
+    .data_out (clk_reset_seen)
+  );
+
+  assign take = reg_req & ~request_level & ~ack_seen;
+  assign capture = request_level & ack_seen & ~ack_pulse & ~clk_reset_seen;
 
   always @(posedge reg_clk) begin
     if (reg_reset) begin
@@ -62,16 +68,13 @@ module l2pf_reg_bridge (
     end else begin
       if (take) begin
         request_level <= 1'b1;
-      end else if (ack_taken) begin
+      end else if (ack_pulse) begin
         request_level <= 1'b0;
       end
 
-      // the pulse stays up until the gated reg_ack has been seen
+      ack_pulse <= capture;
       if (capture) begin
-        ack_pulse <= 1'b1;
         reg_rdata <= read_hold;
-      end else if (ack_taken) begin
-        ack_pulse <= 1'b0;
       end
     end
   end
@@ -91,12 +94,15 @@ module l2pf_reg_bridge (
     .data_out (request_seen)
   );
 
+  // A replay survives the clk reset, so only a reset of the bridge can clear one left from power-up.
+  l2pf_sync u_reg_reset_sync (
+    .clk      (clk),
+    .data_in  (reg_reset),
+    .data_out (reg_reset_seen)
+  );
+
   assign perform = request_seen & ~ack_level & ~reset & ~replay;
   assign replay_now = replay & ~reset;
-
-  // Only a request that stays away for two cycles while the clk reset pin is seen low clears the replay.
-  // The requester can drop its request just after rst_n rises, before the synchronised reset ends.
-  assign idle_clear = ~request_seen & ~request_seen_last & reset_next;
 
   assign access_valid = perform | replay_now;
   assign access_write = replay_now | payload_write;
@@ -105,8 +111,6 @@ module l2pf_reg_bridge (
 
   // None of these is cleared by the clk reset, so a pending transfer is never torn.
   always @(posedge clk) begin
-    request_seen_last <= request_seen;
-
     if (perform) begin
       ack_level <= 1'b1;
     end else if (!request_seen) begin
@@ -120,7 +124,10 @@ module l2pf_reg_bridge (
       stored_wdata <= payload_wdata;
     end
 
-    replay <= reset & ((request_seen & ack_level & stored_write) | (replay & ~idle_clear));
+    // A write still acknowledged here as the reset begins is written again after it. The
+    // requester can take that acknowledge after rst_n falls, before the clk reset is seen in
+    // reg_clk, and drop its request during the reset, so a request going away keeps the replay.
+    replay <= ~reg_reset_seen & ((reset_next & ack_level & stored_write) | (reset & replay));
   end
 
 endmodule

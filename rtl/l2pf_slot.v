@@ -16,6 +16,7 @@ module l2pf_slot (
   input  wire        train_unconfirmed,
   input  wire        keep_allowed,
   input  wire        allocate,
+  input  wire        clear_referenced,
   input  wire [45:0] anchor_address,
   input  wire        anchor_stop,
   input  wire [2:0]  anchor_rel,
@@ -42,6 +43,7 @@ module l2pf_slot (
   output wire        holds,
   output wire        free,
   output wire        eligible,
+  output reg         referenced,
   output reg  [45:0] next_address,
   output reg         hint
 );
@@ -138,7 +140,7 @@ module l2pf_slot (
   assign eligible = valid & ~stop & (lead < prefetch_distance) & issue_en & (rel_zero | (cross_region & rel_ahead));
 
   // CLOCK GATE
-  assign update = reset | clear | anchor | victim_hit | old_hit | lead_down | drop | grant;
+  assign update = reset | clear | anchor | victim_hit | old_hit | lead_down | drop | grant | clear_referenced;
 
   l2pf_clock_gate u_clock_gate (
     .clk         (clk),
@@ -151,8 +153,10 @@ module l2pf_slot (
   always @(posedge slot_clk) begin
     if (reset || clear) begin
       valid <= 1'b0;
+      referenced <= 1'b0;
     end else begin
       valid <= anchor | (kept & ~drop);
+      referenced <= anchor | lead_down | (referenced & kept & ~drop & ~clear_referenced);
     end
 
     if (anchor || old_hit) begin

@@ -64,12 +64,19 @@ module l2pf_slots #(
 
   wire [NUM_SLOTS-1:0] holds;
   wire [NUM_SLOTS-1:0] free;
+  wire [NUM_SLOTS-1:0] referenced;
   wire [NUM_SLOTS-1:0] eligible;
   wire [NUM_SLOTS-1:0] grant;
   wire                 grant_valid;
   reg  [NUM_SLOTS-1:0] free_below;
+  reg  [NUM_SLOTS-1:0] unreferenced_below;
+  wire [NUM_SLOTS-1:0] lowest_free;
+  wire [NUM_SLOTS-1:0] lowest_unreferenced;
   wire [NUM_SLOTS-1:0] allocate;
   wire                 any_holds;
+  wire                 any_free;
+  wire                 needs_slot;
+  wire                 clear_referenced;
   wire [45:0]          next_address [0:NUM_SLOTS-1];
   wire [NUM_SLOTS-1:0] slot_hint;
   reg  [45:0]          grant_address;
@@ -112,17 +119,26 @@ module l2pf_slots #(
     .next_stride (anchor_stride)
   );
 
-  // LOWEST FREE SLOT
+  // SLOT CHOICE
   assign any_holds = |holds;
+  assign any_free = |free;
+  assign needs_slot = train_confirmed & ~any_holds;
 
   always @(*) begin
     free_below[0] = 1'b0;
+    unreferenced_below[0] = 1'b0;
     for (i = 1; i < NUM_SLOTS; i = i + 1) begin
       free_below[i] = free_below[i-1] | free[i-1];
+      unreferenced_below[i] = unreferenced_below[i-1] | ~referenced[i-1];
     end
   end
 
-  assign allocate = (train_confirmed & ~any_holds) ? (free & ~free_below) : {NUM_SLOTS{1'b0}};
+  assign lowest_free = free & ~free_below;
+  assign lowest_unreferenced = ~referenced & ~unreferenced_below;
+
+  // With no free slot the lowest unreferenced live slot is taken over, and its old stream has none.
+  assign allocate = needs_slot ? (any_free ? lowest_free : lowest_unreferenced) : {NUM_SLOTS{1'b0}};
+  assign clear_referenced = needs_slot & ~any_free & (&referenced);
 
   // SLOTS
   genvar slot;
@@ -143,6 +159,7 @@ module l2pf_slots #(
         .train_unconfirmed (train_unconfirmed),
         .keep_allowed      (keep_allowed),
         .allocate          (allocate[slot]),
+        .clear_referenced  (clear_referenced),
         .anchor_address    (anchor_sum[45:0]),
         .anchor_stop       (anchor_sum[46]),
         .anchor_rel        (anchor_rel),
@@ -164,6 +181,7 @@ module l2pf_slots #(
         .holds             (holds[slot]),
         .free              (free[slot]),
         .eligible          (eligible[slot]),
+        .referenced        (referenced[slot]),
         .next_address      (next_address[slot]),
         .hint              (slot_hint[slot])
       );

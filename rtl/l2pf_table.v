@@ -137,6 +137,25 @@ module l2pf_table (
     end
   endfunction
 
+  // Lowest free way that the forward link does not take, else the tree victim, moved to
+  // the other way of its pair when the forward link has that way.
+  function [3:0] return_way;
+    input [3:0] kept;
+    input [3:0] victim;
+    input [3:0] taken;
+    reg   [3:0] free;
+    begin
+      free = ~kept & ~taken;
+      if (|free) begin
+        return_way = lowest4(free);
+      end else if (|(victim & taken)) begin
+        return_way = {victim[2], victim[3], victim[0], victim[1]};
+      end else begin
+        return_way = victim;
+      end
+    end
+  endfunction
+
   // Direction of n0*s0 + t0, direction of the whole period, and n0*s0 + t0 + n1*s1,
   // from state bits 41:6. A sum of 0 takes the sign of s0.
   function [12:0] pattern_sums;
@@ -173,12 +192,16 @@ module l2pf_table (
   reg         m_drop;
   reg  [5:0]  m_set_plus;
   reg  [5:0]  m_set_minus;
+  reg  [5:0]  m_set_plus2;
+  reg  [5:0]  m_set_minus2;
 
   reg         s_valid;
   reg  [1:0]  s_kind;
   reg  [45:0] s_addr;
   reg  [5:0]  s_set_plus;
   reg  [5:0]  s_set_minus;
+  reg  [5:0]  s_set_plus2;
+  reg  [5:0]  s_set_minus2;
   reg  [7:0]  s_way;
   reg  [7:0]  s_read_way;
   reg  [8:0]  s_read_id;
@@ -199,13 +222,16 @@ module l2pf_table (
   reg         t_forward;
   reg  [39:0] t_region_plus;
   reg  [39:0] t_region_minus;
+  reg  [5:0]  t_set_plus2;
+  reg  [5:0]  t_set_minus2;
   reg         t_region_top;
   reg         t_region_bottom;
 
   reg  [63:0] u_state;
-  reg         u_link_made;
-  reg  [39:0] u_link_region;
-  reg  [3:0]  u_link_way;
+  reg  [3:0]  u_plus_links;
+  reg  [3:0]  u_minus_links;
+  reg  [39:0] u_region_plus;
+  reg  [39:0] u_region_minus;
 
   // TABLE FLOP OUTPUTS
   wire [511:0] stream_valid;
@@ -227,8 +253,7 @@ module l2pf_table (
   wire [7:0]   state_write_enable;
   wire [63:0]  state_write_data;
   wire [3:0]   link_write_enable;
-  wire [5:0]   link_write_set;
-  wire [63:0]  link_write_data;
+  wire [3:0]   link_write_plus;
 
   // L STAGE
   wire [5:0] head_set = head_addr[11:6];
@@ -253,6 +278,8 @@ module l2pf_table (
       m_drop <= head_drop;
       m_set_plus <= head_set + 6'd1;
       m_set_minus <= head_set - 6'd1;
+      m_set_plus2 <= head_set + 6'd2;
+      m_set_minus2 <= head_set - 6'd2;
     end
   end
 
@@ -292,7 +319,8 @@ module l2pf_table (
   wire       m_hit = |hit_ways;
 
   // M STAGE: LINK COMPARE
-  // The link written by the event in U is not yet in the macro read.
+  // The links written by the event in U are not yet in the macro read. They lie in
+  // the sets on either side of that event, so at most one of them is in this set.
   wire [3:0]  m_link_valid = link_valid[{m_set, 2'b00} +: 4];
   wire [3:0]  m_link_dir = link_dir[{m_set, 2'b00} +: 4];
   wire [11:0] m_link_way = link_way[m_set * 12 +: 12];
@@ -305,9 +333,14 @@ module l2pf_table (
     end
   endgenerate
 
-  wire [3:0] key_bypass = {4{u_valid && u_link_made && (u_link_region[5:0] == m_set)}} & u_link_way;
-  wire       key_same = (u_link_region == m_region);
-  wire [3:0] key_match = (key_bypass & {4{key_same}}) | (~key_bypass & key_equal);
+  wire [3:0] key_bypass_plus = {4{u_region_plus[5:0] == m_set}} & u_plus_links;
+  wire [3:0] key_bypass_minus = {4{u_region_minus[5:0] == m_set}} & u_minus_links;
+  wire       key_same_plus = (u_region_plus == m_region);
+  wire       key_same_minus = (u_region_minus == m_region);
+  wire [3:0] key_bypass = key_bypass_plus | key_bypass_minus;
+  wire [3:0] key_match = (key_bypass_plus & {4{key_same_plus}})
+                       | (key_bypass_minus & {4{key_same_minus}})
+                       | (~key_bypass & key_equal);
   wire [3:0] link_hits = key_match & m_link_valid;
   wire       m_link_hit = |link_hits;
 
@@ -323,12 +356,14 @@ module l2pf_table (
   wire [5:0] m_old_set = m_link_up ? m_set_minus : m_set_plus;
 
   // M STAGE: HOLD
-  // A miss waits while S or T holds a live event in a neighbouring set, since that
+  // A miss waits while S or T holds a live event one or two sets away, since that
   // event can still change the links of this set.
   wire s_live = s_valid && (s_kind != KIND_DROP);
   wire t_live = t_valid && (t_kind != KIND_DROP);
-  wire near_s = s_live && ((m_set == s_set_plus) || (m_set == s_set_minus));
-  wire near_t = t_live && ((m_set == t_region_plus[5:0]) || (m_set == t_region_minus[5:0]));
+  wire near_s = s_live && ((m_set == s_set_plus) || (m_set == s_set_minus)
+                           || (m_set == s_set_plus2) || (m_set == s_set_minus2));
+  wire near_t = t_live && ((m_set == t_region_plus[5:0]) || (m_set == t_region_minus[5:0])
+                           || (m_set == t_set_plus2) || (m_set == t_set_minus2));
 
   assign hold = m_lookup && !m_hit && (near_s || near_t);
 
@@ -392,6 +427,8 @@ module l2pf_table (
     s_addr <= m_addr;
     s_set_plus <= m_set_plus;
     s_set_minus <= m_set_minus;
+    s_set_plus2 <= m_set_plus2;
+    s_set_minus2 <= m_set_minus2;
     s_way <= m_way;
     s_read_way <= m_hit ? hit_ways : m_old_ways;
     s_read_id <= m_hit ? {m_set, encode8(hit_ways)} : {m_old_set, m_old_way};
@@ -441,6 +478,8 @@ module l2pf_table (
     t_forward <= s_reads && t_live && (t_id == s_read_id);
     t_region_plus <= s_region + 40'd1;
     t_region_minus <= s_region - 40'd1;
+    t_set_plus2 <= s_set_plus2;
+    t_set_minus2 <= s_set_minus2;
     t_region_top <= &s_region;
     t_region_bottom <= ~|s_region;
   end
@@ -484,8 +523,9 @@ module l2pf_table (
   wire t_dir = state_write_data[55];
 
   // T STAGE: LINK CLEARS
-  // An evicted entry loses the up links in the set above and the down links in the
-  // set below that name its way, and a migration loses the link it came through.
+  // An entry that is evicted or left by a migration loses the up links in the set
+  // above and the down links in the set below that name its way. In the event's own
+  // set the only link naming the entry left is the one the migration came through.
   wire [3:0]  plus_valid = link_valid[{t_set_plus, 2'b00} +: 4];
   wire [3:0]  plus_dir = link_dir[{t_set_plus, 2'b00} +: 4];
   wire [11:0] plus_way = link_way[t_set_plus * 12 +: 12];
@@ -495,10 +535,16 @@ module l2pf_table (
   wire [11:0] minus_way = link_way[t_set_minus * 12 +: 12];
   wire [2:0]  minus_plru = link_plru[t_set_minus * 3 +: 3];
   wire [3:0]  self_valid = link_valid[{t_set, 2'b00} +: 4];
+  wire [5:0]  far_set = t_link_up ? t_set_minus2 : t_set_plus2;
+  wire [3:0]  far_valid = link_valid[{far_set, 2'b00} +: 4];
+  wire [3:0]  far_dir = link_dir[{far_set, 2'b00} +: 4];
+  wire [11:0] far_way = link_way[far_set * 12 +: 12];
+  wire [2:0]  t_old_way = t_old_id[2:0];
   wire        evict = t_valid && t_victim_valid;
 
   reg [3:0] clear_plus;
   reg [3:0] clear_minus;
+  reg [3:0] clear_far;
 
   integer clear_index;
   always @(*) begin
@@ -507,29 +553,49 @@ module l2pf_table (
                                 && (plus_way[clear_index * 3 +: 3] == t_way_number);
       clear_minus[clear_index] = evict && !minus_dir[clear_index]
                                  && (minus_way[clear_index * 3 +: 3] == t_way_number);
+      clear_far[clear_index] = (far_dir[clear_index] != t_link_up)
+                               && (far_way[clear_index * 3 +: 3] == t_old_way);
     end
   end
 
-  wire [3:0] clear_self = t_migrate ? t_link_way : 4'd0;
   wire [3:0] plus_kept = plus_valid & ~clear_plus;
   wire [3:0] minus_kept = minus_valid & ~clear_minus;
-  wire [3:0] self_kept = self_valid & ~clear_self;
+  wire [3:0] self_kept = self_valid & ~t_link_way;
+  wire [3:0] far_kept = far_valid & ~clear_far;
 
-  // T STAGE: NEW LINK
-  wire [3:0] plus_choice = (&plus_kept) ? plru4_victim(plus_plru) : lowest4(~plus_kept);
-  wire [3:0] minus_choice = (&minus_kept) ? plru4_victim(minus_plru) : lowest4(~minus_kept);
-  wire [2:0] plus_touched = plru4_touch(plus_plru, plus_choice);
-  wire [2:0] minus_touched = plru4_touch(minus_plru, minus_choice);
-  wire       link_make = t_commit && !t_alloc && train_link
-                         && (t_dir ? !t_region_top : !t_region_bottom);
-  wire       link_plus = link_make && t_dir;
-  wire       link_minus = link_make && !t_dir;
-  wire [3:0] link_choice = t_dir ? plus_choice : minus_choice;
-  wire [39:0] link_region = t_dir ? t_region_plus : t_region_minus;
+  // T STAGE: NEW LINKS
+  // The trained direction settles last in this stage, so the links are chosen for
+  // both directions and it selects between them at the end.
+  wire [3:0] plus_victim = plru4_victim(plus_plru);
+  wire [3:0] minus_victim = plru4_victim(minus_plru);
+  wire [3:0] forward_up = (&plus_kept) ? plus_victim : lowest4(~plus_kept);
+  wire [3:0] forward_down = (&minus_kept) ? minus_victim : lowest4(~minus_kept);
+  wire [3:0] return_up = return_way(minus_kept, minus_victim, forward_up & {4{!t_region_top}});
+  wire [3:0] return_down = return_way(plus_kept, plus_victim, forward_down & {4{!t_region_bottom}});
 
-  assign link_write_enable = {4{link_make}} & link_choice;
-  assign link_write_set = link_region[5:0];
-  assign link_write_data = {30'd0, link_region[39:6]};
+  wire       forward_make = t_commit && !t_alloc && train_link;
+  wire       forward_make_up = forward_make && !t_region_top;
+  wire       forward_make_down = forward_make && !t_region_bottom;
+  wire       return_make_up = t_migrate && t_link_up;
+  wire       return_make_down = t_migrate && !t_link_up;
+
+  wire [3:0] plus_write_up = {4{forward_make_up}} & forward_up;
+  wire [3:0] plus_write_down = {4{return_make_down}} & return_down;
+  wire [3:0] minus_write_up = {4{return_make_up}} & return_up;
+  wire [3:0] minus_write_down = {4{forward_make_down}} & forward_down;
+  wire [2:0] plus_touched_up = plru4_touch(plus_plru, forward_up);
+  wire [2:0] plus_touched_down = plru4_touch(plus_plru, return_down);
+  wire [2:0] minus_touched_up = plru4_touch(minus_plru, return_up);
+  wire [2:0] minus_touched_down = plru4_touch(minus_plru, forward_down);
+
+  wire [3:0] plus_write = t_dir ? plus_write_up : plus_write_down;
+  wire [3:0] minus_write = t_dir ? minus_write_up : minus_write_down;
+  wire [2:0] plus_touched = t_dir ? plus_touched_up : plus_touched_down;
+  wire [2:0] minus_touched = t_dir ? minus_touched_up : minus_touched_down;
+
+  // Bank address select. A bank that is not written may point either way.
+  assign link_write_enable = plus_write | minus_write;
+  assign link_write_plus = t_dir ? (forward_up & {4{!t_region_top}}) : return_down;
 
   // LINK FLOPS
   generate
@@ -540,11 +606,11 @@ module l2pf_table (
       reg [3:0]  dir;
       reg [2:0]  plru;
 
-      wire at_plus = (t_set_plus == SET);
-      wire at_minus = (t_set_minus == SET);
-      wire at_self = (t_set == SET);
-      wire write_plus = link_plus && at_plus;
-      wire write_minus = link_minus && at_minus;
+      wire       at_plus = (t_set_plus == SET);
+      wire       at_minus = (t_set_minus == SET);
+      wire       at_far = (far_set == SET);
+      wire       at_self = (t_set == SET);
+      wire [3:0] written = ({4{at_plus}} & plus_write) | ({4{at_minus}} & minus_write);
 
       assign link_valid[set_index * 4 +: 4] = valid;
       assign link_way[set_index * 12 +: 12] = way;
@@ -556,26 +622,29 @@ module l2pf_table (
           valid <= 4'd0;
           plru <= 3'd0;
         end else if (t_commit && at_plus) begin
-          valid <= plus_kept | ({4{write_plus}} & plus_choice);
-          if (write_plus) begin
+          valid <= plus_kept | plus_write;
+          if (|plus_write) begin
             plru <= plus_touched;
           end
         end else if (t_commit && at_minus) begin
-          valid <= minus_kept | ({4{write_minus}} & minus_choice);
-          if (write_minus) begin
+          valid <= minus_kept | minus_write;
+          if (|minus_write) begin
             plru <= minus_touched;
           end
-        end else if (t_commit && at_self) begin
+        end else if (t_migrate && at_far) begin
+          valid <= far_kept;
+        end else if (t_migrate && at_self) begin
           valid <= self_kept;
         end
       end
 
+      // Every link in the set above its entry is an up link.
       integer entry;
       always @(posedge clk) begin
         for (entry = 0; entry < 4; entry = entry + 1) begin
-          if ((write_plus || write_minus) && link_choice[entry]) begin
+          if (written[entry]) begin
             way[entry * 3 +: 3] <= t_way_number;
-            dir[entry] <= t_dir;
+            dir[entry] <= at_plus;
           end
         end
       end
@@ -607,9 +676,10 @@ module l2pf_table (
     u_match <= !t_alloc && train_match;
     u_addr <= t_addr;
     u_state <= state_write_data;
-    u_link_made <= link_make;
-    u_link_region <= link_region;
-    u_link_way <= link_choice;
+    u_plus_links <= plus_write;
+    u_minus_links <= minus_write;
+    u_region_plus <= t_region_plus;
+    u_region_minus <= t_region_minus;
   end
 
   // U BUNDLE
@@ -654,14 +724,17 @@ module l2pf_table (
     end
 
     for (link_index = 0; link_index < 4; link_index = link_index + 1) begin : g_link
+      wire [5:0]  write_set = link_write_plus[link_index] ? t_set_plus : t_set_minus;
+      wire [33:0] write_key = link_write_plus[link_index] ? t_region_plus[39:6] : t_region_minus[39:6];
+
       l2pf_sram_64x64 u_link_ram (
         .clk           (clk),
         .read_enable   (tag_read_enable),
         .read_address  (tag_read_set),
         .read_data     (link_read_data[link_index * 64 +: 64]),
         .write_enable  (link_write_enable[link_index]),
-        .write_address (link_write_set),
-        .write_data    (link_write_data)
+        .write_address (write_set),
+        .write_data    ({30'd0, write_key})
       );
     end
   endgenerate

@@ -36,8 +36,7 @@ module l2pf_train (
   wire [2:0] recur  = state_in[51:49];
   wire [2:0] conf   = state_in[54:52];
   wire       linked = state_in[56];
-
-  wire dir_in = migrate ? link_up : state_in[55];
+  wire       dir    = state_in[55];
 
   wire learn_s0  = (mode == MODE_LEARN_S0);
   wire learn_s1  = (mode == MODE_LEARN_S1);
@@ -136,7 +135,7 @@ module l2pf_train (
     mode_next = mode;
     recur_next = recur;
     conf_next = conf;
-    dir_next = dir_in;
+    dir_next = dir;
     dir_pattern = dir_c;
     restart = 1'b0;
     promote = 1'b0;

@@ -343,12 +343,16 @@ module l2pf_tb;
   end
 
   // RESET PIN CHECKS
+  // rst_n does not reach reg_ack, so a pulse may be in flight when it falls.
+  int pulses_at_rst_fall = 0;
+
   always @(negedge rst_n) begin
     if (checks_on) begin
+      if (reg_ack)
+        pulses_at_rst_fall = pulses_at_rst_fall + 1;
       #0.001;
-      if (tr_ready || pf_req_valid || reg_ack)
-        fail($sformatf("tr_ready %b pf_req_valid %b reg_ack %b just after rst_n fell", tr_ready, pf_req_valid,
-                       reg_ack));
+      if (tr_ready || pf_req_valid)
+        fail($sformatf("tr_ready %b pf_req_valid %b just after rst_n fell", tr_ready, pf_req_valid));
     end
   end
 
@@ -370,18 +374,73 @@ module l2pf_tb;
   bit access_abandoned = 1'b0;
   real access_raise_time = 0.0;
   real access_ack_time = 0.0;
+  real access_pulse_time = 0.0;
   int acks_seen = 0;
   int accesses_acked = 0;
 
   always @(posedge reg_clk) begin
     if (checks_on && reg_ack) begin
       acks_seen = acks_seen + 1;
-      if (!rst_n || !reg_rst_n)
-        fail($sformatf("reg_ack is 1 while rst_n %b reg_rst_n %b", rst_n, reg_rst_n));
+      if (!reg_rst_n)
+        fail("reg_ack is 1 while reg_rst_n is 0");
       else if (!access_open)
         fail($sformatf("reg_ack with no access pending, %0.3f ns after rst_n and %0.3f ns after reg_rst_n rose",
                        $realtime - rst_rise_time, $realtime - reg_rst_rise_time));
     end
+  end
+
+  // ACKNOWLEDGE PULSE
+  // reg_ack rises at a reg_clk edge and lasts one reg_clk cycle. Only reg_rst_n may end it early.
+  real last_reg_edge = 0.0;
+  real ack_rise_time = 0.0;
+
+  always @(posedge reg_clk) last_reg_edge = $realtime;
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+    if (checks_on && $realtime - last_reg_edge > 0.5)
+      fail($sformatf("reg_ack rose %0.3f ns after a reg_clk edge", $realtime - last_reg_edge));
+  end
+
+  always @(negedge reg_ack) begin
+    if (checks_on && reg_rst_n &&
+        ($realtime - ack_rise_time < REG_PERIOD_NS - 0.5 || $realtime - ack_rise_time > REG_PERIOD_NS + 0.5))
+      fail($sformatf("reg_ack pulse of %0.3f ns, rst_n %b", $realtime - ack_rise_time, rst_n));
+  end
+
+  // CLK RESET AS SEEN IN REG_CLK
+  // The clk domain is surely in reset from the fourth clk edge after rst_n falls until the third after it
+  // rises. Sampled at every reg_clk edge, that state has surely passed the two-flop synchroniser once two
+  // samples saw it. A pulse that rises after three such samples in a row started while the reset was seen,
+  // with one edge to spare for a registered decision.
+  int clk_edges_low = 0;
+  int clk_edges_high = 0;
+  bit clk_reset_sure = 1'b0;
+  bit [4:0] clk_reset_samples = 5'b0;
+  bit reg_ack_sampled = 1'b0;
+  int edges_reset_seen = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      clk_edges_high = 0;
+      clk_edges_low = clk_edges_low + 1;
+      if (clk_edges_low >= 4)
+        clk_reset_sure = 1'b1;
+    end else begin
+      clk_edges_low = 0;
+      clk_edges_high = clk_edges_high + 1;
+      if (clk_edges_high >= 3)
+        clk_reset_sure = 1'b0;
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (checks_on && reg_ack && !reg_ack_sampled && clk_reset_samples[4:2] == 3'b111)
+      fail("reg_ack pulse started while the clk reset was seen in reg_clk");
+    if (clk_reset_samples[4:2] == 3'b111 && access_open)
+      edges_reset_seen = edges_reset_seen + 1;
+    reg_ack_sampled = reg_ack;
+    clk_reset_samples = {clk_reset_samples[3:0], clk_reset_sure};
   end
 
   // The requester holds the access until reg_ack, drops reg_req at the next falling edge and keeps it
@@ -406,6 +465,7 @@ module l2pf_tb;
         acked = 1'b1;
         read_data = reg_rdata;
         access_ack_time = $realtime;
+        access_pulse_time = ack_rise_time;
         accesses_acked = accesses_acked + 1;
       end
     end
@@ -1110,6 +1170,7 @@ module l2pf_tb;
   // before reg_req, or between, each returning the old or the reset value.
   int write_outcome[0:5] = '{0, 0, 0, 0, 0, 0};
   int read_outcome[0:5] = '{0, 0, 0, 0, 0, 0};
+  int pulses_before_rise = 0;
 
   // The longest access, in clk cycles from reg_req to reg_ack, started as in the reset trials.
   task automatic access_length(output int longest);
@@ -1138,7 +1199,9 @@ module l2pf_tb;
     bit acked;
     real raise_time;
     real fall_time;
+    real rise_time;
     real ack_time;
+    real pulse_time;
     int region;
     int rise_cycle;
     int accepted_before;
@@ -1159,6 +1222,7 @@ module l2pf_tb;
         repeat (low_cycles) @(negedge clk);
         step_off_edges();
         rst_n = 1'b1;
+        rise_time = $realtime;
         rise_cycle = cycle;
       end
       begin
@@ -1166,13 +1230,15 @@ module l2pf_tb;
       end
     join
     ack_time = access_ack_time;
+    pulse_time = access_pulse_time;
+    if (pulse_time > fall_time && pulse_time < rise_time)
+      pulses_before_rise = pulses_before_rise + 1;
     if (access_raise_time < raise_time - 0.01 || access_raise_time > raise_time + 0.01)
       fail("reset trial: access did not start at the planned edge");
 
     reg_read_word(ADDR_CONFIG, after);
-    timing = $sformatf("(%0d-cycle reset falls %0.3f ns after reg_req rose, reg_ack taken at %0.3f ns)",
-                       low_cycles,
-                       fall_time - raise_time, ack_time - raise_time);
+    timing = $sformatf("(%0d-cycle reset falls %0.3f ns after reg_req rose, reg_ack from %0.3f to %0.3f ns)",
+                       low_cycles, fall_time - raise_time, pulse_time - raise_time, ack_time - raise_time);
     if (write) begin
       if (fall_time < ack_time && after !== (CONFIG_NEW & CONFIG_MASK))
         fail($sformatf("rst_n %0d cycles into a write: CONFIG 0x%08h, the write must be in effect %s",
@@ -1283,11 +1349,13 @@ module l2pf_tb;
     forbidden_reason = "in the register reset trials";
     edges_min = 99;
     edges_max = 0;
+    pulses_at_rst_fall = 0;
+    edges_reset_seen = 0;
     for (int write = 0; write < 2; write++) begin
       for (int length = 0; length < 2; length++) begin
         for (int offset = -3; offset <= access_cycles + 30; offset++) begin
           event_addr = region_line(34'h1_0000_0000 + 34'(offset + 64), 6'(offset + 3), 6'd9);
-          clk_reset_trial(write[0], offset, length == 0 ? 5 : 24, event_addr);
+          clk_reset_trial(write[0], offset, length == 0 ? 5 : 48, event_addr);
           if (trial_accept_edges < edges_min)
             edges_min = trial_accept_edges;
           if (trial_accept_edges > edges_max)
@@ -1296,6 +1364,13 @@ module l2pf_tb;
       end
     end
     $display("register trials: event accepted %0d to %0d clk edges after rst_n rose", edges_min, edges_max);
+    $display("register trials: %0d reg_ack pulses in flight at the fall, %0d started before the rise, %s %0d",
+             pulses_at_rst_fall, pulses_before_rise, "reg_clk edges with an access open and the clk reset seen",
+             edges_reset_seen);
+    if (pulses_at_rst_fall == 0)
+      fail("no register trial had a reg_ack pulse in flight when rst_n fell");
+    if (edges_reset_seen == 0)
+      fail("no register trial had an access open while the clk reset was seen in reg_clk");
     $display("write trials, in effect/cleared: reg_ack after the fall %0d/%0d, %s %0d/%0d, between %0d/%0d",
              write_outcome[0], write_outcome[1], "more than 3 cycles before", write_outcome[2], write_outcome[3],
              write_outcome[4], write_outcome[5]);

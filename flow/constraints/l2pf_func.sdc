@@ -84,17 +84,18 @@ set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks
 # An asynchronous assertion has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk]
 
-# Both resets gate reg_ack, and the gated value reaches the bridge's handshake flops. The bound
-# stops at those flops: on the port itself a set_max_delay would count reg_ack's 4.5 ns output
-# budget against it, so the short pin-to-pin path from either reset to reg_ack stays untimed.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to [all_registers -clock reg_clk -data_pins]
+# reg_rst_n reaches its synchroniser and gates reg_ack next to the pin. On the port a
+# set_max_delay would count reg_ack's 4.5 ns output budget against it, so the short pin-to-pin
+# path from reg_rst_n to reg_ack stays untimed and the bound covers the synchroniser alone.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports reg_rst_n] -to [all_registers -clock reg_clk -data_pins]
 # An asynchronous assertion has no hold relation to reg_clk.
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}] -to [all_registers -clock reg_clk -data_pins]
+set_false_path -hold -from [get_ports reg_rst_n] -to [all_registers -clock reg_clk -data_pins]
 
 # CLOCK CROSSINGS
-# clk and reg_clk are asynchronous. The handshake levels cross through two-flop synchronisers and
-# the payload and read data are held stable while qualified, so each crossing is bounded to one
-# clk period instead of being timed between unrelated edges.
+# clk and reg_clk are asynchronous. The handshake levels and each domain's synchronised reset
+# cross through two-flop synchronisers and the payload and read data are held stable while
+# qualified, so each crossing is bounded to one clk period instead of being timed between
+# unrelated edges.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Bound on the request level and payload into clk, as above.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
