@@ -233,8 +233,11 @@ set's PLRU, which is touched only when a link is written.
 A link never outlives its stream. An allocation or a migration whose new way holds a valid
 entry ``{s, v}`` clears the links naming it (up links with way ``v`` in set ``s + 1``, down links
 with way ``v`` in set ``s - 1``). A migration clears the links naming the entry it leaves in the
-same way, the link it used among them. All link changes of one event lie within two sets of
-its own and are made together at the end of its T stage, clears first.
+same way, the link it used among them. In the event's own set that link is the only one that
+can name the entry left, since a valid link always names the entry holding the region next to
+its key and no set holds two links with the same key and direction. All link changes of one
+event lie within two sets of its own and are made together at the end of its T stage, clears
+first.
 
 Issue side
 ----------
