@@ -214,8 +214,11 @@ cycle. ``reg_rdata`` is valid in the ``reg_ack`` cycle. Inside, the bridge captu
 request, raises a request level to the clk side, which performs the access once, holds the
 read data and raises an acknowledge level. The bridge captures the read data, pulses
 ``reg_ack``, and drops its request. The clk side drops the acknowledge when it sees the
-request low, and the bridge takes no new request until it sees the acknowledge low. An access
-takes about 4 reg_clk cycles. ``reg_ack`` is a pulse of exactly one reg_clk cycle. It is
+request low, and the bridge takes no new request until it sees the acknowledge low. An idle
+bridge takes a request at the first reg_clk edge that sees ``reg_req``, and the request and
+acknowledge levels each cross through a two-flop synchroniser, so the clk side performs the
+access two or three clk edges after that reg_clk edge. An access takes about 4 reg_clk
+cycles. ``reg_ack`` is a pulse of exactly one reg_clk cycle. It is
 forced to 0 from ``reg_rst_n`` falling until the reg_clk domain's synchronised reset has ended.
 ``rst_n`` never cuts a pulse. While the clk domain's synchronised reset is seen in reg_clk
 (through a two-flop synchroniser) no new pulse starts, and a pulse that has started completes.

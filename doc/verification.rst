@@ -402,7 +402,26 @@ The registers run checks:
   read 0 after the reset
 - 18 confirmed streams with ``issue_en`` at 0, so every slot is in use: after a reset, and after a
   flush followed by ``issue_en`` at 1, no request is sent
+- a read of EVENTS while one event is accepted in every cycle (``train_en`` at 0), six times at
+  two phases of ``reg_clk`` against ``clk``. Each value lies between the count two cycles before
+  ``reg_req`` rose and the count two cycles after the ``reg_clk`` edge that takes the request, and
+  EVENTS reads 800 once the events are in.
 - accesses back to back
+
+The read of a moving counter checks the rule that a read returns the value from the cycle in
+which the clk side performed it. The bridge takes the request at the first ``reg_clk`` edge, the
+request level reaches the clk side through a two-flop synchroniser in two or three ``clk`` edges,
+and a counter counts in the cycle after its event, which gives the window above. The run fails
+when fewer events are accepted between the end of the window and ``reg_ack`` than half the cycles
+of that span, since a value captured late would then go unseen.
+
+The sign-off mutant check drew a change to the bridge that no run caught before this read. With
+it the read data hold loads in every cycle except the one that performs the access, so a read
+returns the count from about the time the bridge captures it. We applied that change by hand to a copy of the
+RTL in the build folder, where the registers run fails with ``moving EVENTS: read 78, expected 49
+to 57``, and the mutant check now catches it in the registers run. On the RTL as it stands the
+values read lie at least 6 above the lower end of the window and 2 below the upper end. A copy of
+the bench that offers only 40 events fails the check on the events accepted during each access.
 
 The reset_clk run checks ``rst_n`` alone:
 

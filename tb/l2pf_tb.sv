@@ -857,6 +857,16 @@ module l2pf_tb;
     end
   endtask
 
+  // Events accepted in cycles up to last, since the last clear_logs.
+  function automatic int accepted_by(input int last);
+    int count;
+    count = 0;
+    foreach (accept_log[i])
+      if (accept_log[i] <= last)
+        count = count + 1;
+    return count;
+  endfunction
+
   // TEST: REGISTERS
   task automatic test_registers();
     logic [11:0] unmapped[0:16];
@@ -873,6 +883,14 @@ module l2pf_tb;
     int widest_gap;
     int last_before_flush;
     logic [31:0] allocs_before;
+    logic [31:0] last_read;
+    int raise_cycle;
+    int take_cycle;
+    int ack_cycle;
+    int lowest;
+    int highest;
+    int room_below;
+    int room_above;
     bit acked;
 
     extend_watchdog(100000.0);
@@ -1152,6 +1170,64 @@ module l2pf_tb;
       expect_register(ADDR_ISSUED, 0, "every slot in use: ISSUED");
       requests_forbidden = 1'b0;
     end
+
+    // READ OF A MOVING COUNTER
+    // A read returns the value from the cycle in which the clk side performed it (interface notes, Resets).
+    // After idle reg_clk cycles the bridge takes reg_req at the first reg_clk edge, in clk cycle take, and
+    // the request level passes a two-flop synchroniser in two or three clk edges. The read is performed in
+    // cycle take + 2 or take + 3, and a counter counts in the cycle after its event, so EVENTS holds at
+    // least the events accepted two cycles before reg_req rose and at most those accepted by cycle
+    // take + 2. With train_en at 0 every event is dropped, so one is accepted in every cycle. Gaps of
+    // four and five reg_clk cycles place the reg_clk edge at two phases half a clk period apart.
+    reset_block();
+    reg_write_word(ADDR_CONTROL, 32'h2);
+    clear_logs();
+    base = region_line(34'h0_4567_89AB, 6'd12, 6'd0);
+    push_stream(base, 800, 1, 0);
+    while (accept_log.size() < 8)
+      @(negedge clk);
+    last_read = 0;
+    room_below = 999;
+    room_above = 999;
+    for (int i = 0; i < 6; i++) begin
+      repeat (4 + i % 2) @(negedge reg_clk);
+      raise_cycle = 0;
+      take_cycle = 0;
+      ack_cycle = 0;
+      fork
+        reg_access(1'b0, ADDR_EVENTS, 32'h0, value, acked);
+        begin
+          @(posedge reg_req);
+          raise_cycle = cycle;
+          @(posedge reg_clk);
+          take_cycle = cycle;
+          for (int edge_count = 0; edge_count < ACCESS_TIMEOUT && !reg_ack; edge_count++)
+            @(posedge reg_clk);
+          ack_cycle = cycle;
+        end
+      join
+      lowest = accepted_by(raise_cycle - 2);
+      highest = accepted_by(take_cycle + 2);
+      if (acked && (value < 32'(lowest) || value > 32'(highest)))
+        fail($sformatf("moving EVENTS: read %0d, expected %0d to %0d (reg_req in cycle %0d, taken in cycle %0d)",
+                       value, lowest, highest, raise_cycle, take_cycle));
+      if (acked && value <= last_read)
+        fail($sformatf("moving EVENTS: read %0d after %0d", value, last_read));
+      last_read = value;
+      if (int'(value) - lowest < room_below)
+        room_below = int'(value) - lowest;
+      if (highest - int'(value) < room_above)
+        room_above = highest - int'(value);
+      if (accepted_by(ack_cycle) - highest < (ack_cycle - take_cycle) / 2)
+        fail($sformatf("moving EVENTS: %0d events accepted after cycle %0d up to reg_ack in cycle %0d, too few",
+                       accepted_by(ack_cycle) - highest, take_cycle + 2, ack_cycle));
+    end
+    wait_source_empty("moving EVENTS");
+    wait_cycles(10);
+    expect_register(ADDR_EVENTS, 800, "moving EVENTS at the end");
+    $display("moving EVENTS: 6 reads, at least %0d above the lowest and %0d below the highest value allowed",
+             room_below, room_above);
+    reg_write_word(ADDR_CONTROL, CONTROL_RESET);
 
     // HANDSHAKE
     // Accesses back to back, each with one reg_ack and read data in its cycle.
