@@ -126,16 +126,22 @@ test: model-check bench-signoff check-cell-report reset-sim reset-sim-case early
 FORCE:
 
 # CLOCK TREE, ROUTING, FINISH
-CTS_INPUTS := $(STAMPS)/place flow/settings.tcl flow/cts.tcl flow/constraints/$(DESIGN)_func.sdc
-ROUTE_INPUTS := $(STAMPS)/cts flow/settings.tcl flow/route.tcl flow/constraints/$(DESIGN)_func.sdc
+# The stage scripts find the build folder in L2PF_BUILD_DIR, so BUILD= on the command line names a
+# trial's folder for every stage and check.
+export L2PF_BUILD_DIR := $(abspath $(BUILD))
+MODE_SDC := flow/constraints/$(DESIGN)_func.sdc flow/constraints/$(DESIGN)_shift.sdc
+CTS_INPUTS := $(STAMPS)/place flow/settings.tcl flow/cts.tcl flow/cts_repair.tcl $(MODE_SDC)
+ROUTE_INPUTS := $(STAMPS)/cts flow/settings.tcl flow/route.tcl $(MODE_SDC)
 FINISH_INPUTS := $(STAMPS)/route flow/settings.tcl flow/finish.tcl scripts/stream_gds.py
+VIEWS_INPUTS := $(STAMPS)/finish flow/settings.tcl flow/views.tcl $(MODE_SDC)
 
-.PHONY: cts route finish
+.PHONY: cts route finish views
 
 cts: $(STAMPS)/cts
 $(STAMPS)/cts: $(STAMPS)/place FORCE
 	$(call run_stage,$@,$(CTS_INPUTS),$(BUILD)/4_cts.odb,\
-	  $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log)
+	  $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log; \
+	  $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/4_cts_repair.log)
 
 route: $(STAMPS)/route
 $(STAMPS)/route: $(STAMPS)/cts FORCE
@@ -146,6 +152,16 @@ finish: $(STAMPS)/finish
 $(STAMPS)/finish: $(STAMPS)/route FORCE
 	$(call run_stage,$@,$(FINISH_INPUTS),$(BUILD)/6_final.gds,\
 	  $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log)
+
+# VIEWS
+# One session for the abstract, netlist and constraints, then one for each corner.
+views: $(STAMPS)/views
+$(STAMPS)/views: $(STAMPS)/finish FORCE
+	$(call run_stage,$@,$(VIEWS_INPUTS),$(BUILD)/views/$(DESIGN)_FF.lib,\
+	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views.log; \
+	  for corner in SS TT FF; do \
+	    L2PF_VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$$corner.log; \
+	  done)
 
 # SCAN
 SCAN_INPUTS := $(STAMPS)/global_place flow/settings.tcl flow/scan_stitch.tcl
@@ -184,3 +200,64 @@ reset-sim-case:
 	iverilog -g2012 -DSKIP_RESET -s reset_x_tb -o build/reset_sim/skip_reset.vvp $(RESET_SIM_SOURCES)
 	vvp -n build/reset_sim/skip_reset.vvp > build/reset_sim/skip_reset.log
 	grep -E '^reset_x_tb: [0-9]+ passed, [1-9][0-9]* failed$$' build/reset_sim/skip_reset.log
+
+# SIGNOFF
+# make signoff rebuilds everything up to the views, then runs every check below. A failing check
+# does not stop the others; the target fails at the end if any failed.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_CHECKS := signoff-run cell-report-synth cell-report-place cell-report-final cell-report-routed \
+  check-floorplan-final clock-report scan-sim-final reset-sim
+
+.PHONY: signoff signoff-checks $(SIGNOFF_CHECKS) clock-report-case
+
+signoff: views
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks:
+	@mkdir -p $(LOGS); failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    echo "signoff-checks: $$check passed"; \
+	  else \
+	    echo "signoff-checks: $$check FAILED"; failed="$$failed $$check"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
+	echo "signoff-checks: every check passed"
+
+signoff-run:
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(NUM_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff_run.log
+
+cell-report-synth:
+	$(PYTHON) scripts/cell_report.py $(BUILD)/1_synth.v --out $(BUILD)/reports/cell_report_synth.txt
+
+cell-report-place:
+	$(PYTHON) scripts/cell_report.py $(BUILD)/3_place.v --out $(BUILD)/reports/cell_report_place.txt
+
+cell-report-final:
+	$(PYTHON) scripts/cell_report.py $(BUILD)/6_final.v --out $(BUILD)/reports/cell_report_final.txt
+
+cell-report-routed:
+	$(PYTHON) scripts/cell_report.py $(BUILD)/6_final.odb --out $(BUILD)/reports/cell_report_routed.txt
+
+check-floorplan-final:
+	CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_final.log
+
+clock-report:
+	for corner in SS FF; do \
+	  CHECK_DB=$(BUILD)/6_final.odb CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl 2>&1 \
+	    | tee $(LOGS)/clock_report_$$corner.log; \
+	done
+
+scan-sim-final:
+	$(PYTHON) scripts/scan_shift_sim.py --db $(BUILD)/6_final.odb --chains $(BUILD)/reports/3_2_scan_chains.rpt \
+	  --work $(BUILD)/scan_sim_final 2>&1 | tee $(LOGS)/scan_sim_final.log
+
+# The clock report must fail on a copy of the final database with one register's clock pin open.
+clock-report-case:
+	$(OPENROAD) tests/cases/clock_open_sink.tcl > $(LOGS)/case_clock_open_sink.log 2>&1
+	@if CHECK_DB=$(BUILD)/cases/clock_open_sink.odb $(OPENROAD) scripts/clock_report.tcl \
+	    > $(LOGS)/check_clock_open_sink.log 2>&1; then \
+	  echo "clock_report passed a database with an unclocked register"; exit 1; \
+	fi
+	grep '^FAIL' $(LOGS)/check_clock_open_sink.log

@@ -1,12 +1,14 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_db $build_dir/3_place.odb
+# The placed netlist goes to the cell report at sign-off.
+write_verilog $build_dir/3_place.v
 read_corner_libraries
 set sdc_file $root/flow/constraints/l2pf_func.sdc
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+set_dont_use $dont_use_cells
 
 # The platform estimates clock wires at 51 ohm/um, almost three times what M5 has.
 set_wire_rc -clock -layer $clock_wire_layer
@@ -34,18 +36,129 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off clk"
 
 # CLOCK TREE
 # The tree has no non-default rules, since repair_timing after a tree with them can stop with
-# ODB-0445 on this platform. Dummy
-# loads are left out because, with two corners loaded, the tree builder takes an inverter of the
-# fast corner's libraries for them and stops with CTS-0118. In a slow-only session they did not
-# narrow the spread of register latencies.
+# ODB-0445 on this platform. Dummy loads are left out because, with two corners loaded, the tree
+# builder takes an inverter of the fast corner's libraries for them and stops with CTS-0118.
+# Clusters of up to 30 sinks within 80 um cut the register tree's spread at the flops from 69 to
+# 55 ps against the default clusters; the diameter is now 50 um for the clock-pin slew.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120 \
-  -sink_clustering_enable -dont_use_dummy_load -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -dont_use_dummy_load -apply_ndr none
+
+# GATED BRANCHES
+# The tree builder gives each clock gate a subtree of four buffer levels for about a hundred
+# registers, so a gate's clock pin sits about 120 ps ahead of its registers and the enable paths
+# into the gates fail by that much. Each subtree is replaced by two levels: a strong buffer beside
+# the gate, then leaf buffers that each drive a cluster of nearby registers. The gates stay ICGx1,
+# the cell that the scan simulation models, which is too weak to drive the leaves itself.
+proc tree_parts { net buffers_name sinks_name } {
+  upvar $buffers_name buffers
+  upvar $sinks_name sinks
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+      lappend buffers $inst
+      tree_parts [[$inst findITerm Y] getNet] buffers sinks
+    } else {
+      lappend sinks $iterm
+    }
+  }
+}
+
+# Halves a list of register clock pins along the longer side until each part holds few enough.
+proc cluster_pins { pins limit } {
+  if { [llength $pins] <= $limit } {
+    return [list $pins]
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set index [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1 }]
+  set keyed {}
+  foreach pin $pins {
+    lappend keyed [list [lindex [[$pin getInst] getLocation] $index] $pin]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [cluster_pins [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+    [cluster_pins [lrange $sorted $half end] $limit]]
+}
+
+set block [ord::get_db_block]
+set gate_leaf_master [[ord::get_db] findMaster $gate_leaf_buffer]
+set gate_driver_master [[ord::get_db] findMaster $gate_driver_buffer]
+set gate_count 0
+set gate_leaves 0
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set buffers {}
+  set sinks {}
+  tree_parts $gated buffers sinks
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    foreach iterm [$buffer getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $buffer
+    if { $net ne "NULL" } {
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach pin $sinks {
+    $pin disconnect
+  }
+  # The gate drives one strong buffer beside it, which drives the leaves.
+  set driver [odb::dbInst_create $block $gate_driver_master clkbuf_gate_$gate_count]
+  set trunk [odb::dbNet_create $block clknet_gate_$gate_count]
+  $trunk setSigType CLOCK
+  [$driver findITerm A] connect $gated
+  [$driver findITerm Y] connect $trunk
+  $driver setLocation {*}[$gate getLocation]
+  $driver setPlacementStatus PLACED
+  foreach cluster [cluster_pins $sinks $gate_cluster_size] {
+    set x 0
+    set y 0
+    foreach pin $cluster {
+      lassign [[$pin getInst] getLocation] px py
+      incr x $px
+      incr y $py
+    }
+    set leaf [odb::dbInst_create $block $gate_leaf_master clkbuf_gate_${gate_count}_$gate_leaves]
+    set net [odb::dbNet_create $block clknet_gate_${gate_count}_$gate_leaves]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $trunk
+    [$leaf findITerm Y] connect $net
+    foreach pin $cluster {
+      $pin connect $net
+    }
+    $leaf setLocation [expr { $x / [llength $cluster] }] [expr { $y / [llength $cluster] }]
+    $leaf setPlacementStatus PLACED
+    incr gate_leaves
+  }
+  incr gate_count
+}
+puts "cts: $gate_count gated branches rebuilt with $gate_leaves leaf buffers"
 
 # MACRO CLOCKS
-# Each macro gets a buffer driven from the input net of its nearest ungated leaf buffer, so its
-# clock pins see about the latency of the flops around it. The two pins load 50 fF, twice a
-# leaf's load, so the buffer is a size larger than the leaves.
+# Each macro gets a buffer driven from the net one level above its nearest ungated leaf buffer.
+# A macro's clock-to-output starts the tag and state compare, so the macros are clocked about a
+# buffer ahead of the flops around them; the useful skew below delays the macros whose inputs
+# need it. The two pins load 50 fF, twice a leaf's load, so the buffer is a size larger than the
+# leaves.
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 proc ungated { net } {
   while { 1 } {
@@ -107,6 +220,10 @@ foreach inst [$block getInsts] {
     }
   }
   set parent [[$best findITerm A] getNet]
+  set upper [$parent getFirstOutput]
+  if { $upper ne "NULL" && [regexp {^BUF} [[[$upper getInst] getMaster] getName]] } {
+    set parent [[[$upper getInst] findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_macro_$hung]
   set net [odb::dbNet_create $block clknet_macro_$hung]
   $net setSigType CLOCK
@@ -132,6 +249,7 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
+write_db $build_dir/4_1_tree.odb
 
 # PROPAGATED CLOCKS
 # The port budgets now count from the registers' mean clock arrival.
@@ -139,34 +257,285 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 report_clock_latency -digits 1 > $report_dir/4_cts_latency_before_repair.rpt
 
-# TIMING REPAIR
-# Most of the 2,000 endpoints that the tree leaves failing lose their slack to the tree's skew,
-# which sizing cannot recover. Repair of the worst tenth moved the worst slack only from -64.2 to
-# -63.6 ps between its 120th and 310th iterations, so it is bounded.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 10 -max_iterations 120 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
-global_connect
-
-# DETAILED PLACEMENT
-detailed_placement
-optimize_mirroring
-check_placement -verbose -report_file_name $report_dir/4_cts_check.rpt
-estimate_parasitics -placement
-
-# REPORTS
-report_corner_slack $report_dir/4_cts_slack.rpt
-report_clock_latency -digits 1 > $report_dir/4_cts_latency.rpt
-foreach corner {slow fast} {
-  report_clock_skew -setup -scenes $corner -digits 1 >> $report_dir/4_cts_skew.rpt
-  report_clock_skew -hold -scenes $corner -digits 1 >> $report_dir/4_cts_skew.rpt
-  report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 \
-    > $report_dir/4_cts_paths_max_$corner.rpt
-  report_checks -path_delay min -scenes $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 \
-    > $report_dir/4_cts_paths_min_$corner.rpt
+# GATED BRANCH BALANCE
+# With one buffer level below them, the gated registers arrive early. Each gate's clock pin is
+# delayed by small buffers until its registers' mean arrival meets that of the ungated registers.
+proc mean_arrival { pins } {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+    if { [string is double -strict $arrival] } {
+      set total [expr { $total + $arrival }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    error "no clock arrival at [llength $pins] pins"
+  }
+  return [expr { $total / $count }]
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/4_cts_electrical.rpt
-report_cell_usage -file $report_dir/4_cts_cells.rpt
-report_design_area
-puts [exec cat $report_dir/4_cts_slack.rpt]
 
-write_db $build_dir/4_cts.odb
+set ungated_pins {}
+foreach leaf $leaves {
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if { ![$iterm isOutputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
+      lappend ungated_pins $iterm
+    }
+  }
+}
+set ungated_mean [mean_arrival $ungated_pins]
+set balance_buffers 0
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    continue
+  }
+  set buffers {}
+  set sinks {}
+  tree_parts [[$gate findITerm GCLK] getNet] buffers sinks
+  set count [expr { int(round(($ungated_mean - [mean_arrival $sinks]) / $skew_step)) }]
+  set pin [get_pins [$gate getName]/CLK]
+  lassign [$gate getLocation] x y
+  for { set i 0 } { $i < $count } { incr i } {
+    insert_buffer -buffer_cell $skew_buffer -net [get_nets [[[$gate findITerm CLK] getNet] getName]] \
+      -load_pins $pin -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name clkgate_delay_$balance_buffers -net_name clkgate_delay_net_$balance_buffers
+    incr balance_buffers
+  }
+}
+estimate_parasitics -placement
+puts [format "cts: ungated registers' mean arrival %.1f ps, %d buffers ahead of the gates" $ungated_mean $balance_buffers]
+report_corner_slack $report_dir/4_cts_slack_balanced.rpt
+puts [exec cat $report_dir/4_cts_slack_balanced.rpt]
+report_corner_slack $report_dir/4_cts_slack_tree.rpt
+puts [exec cat $report_dir/4_cts_slack_tree.rpt]
+
+# USEFUL SKEW
+# After the tree, most failing endpoints lose their slack to skew that sizing cannot recover: the
+# clock gates sit about 120 ps ahead of their registers (gate and gated subtree), and the table's
+# set flops capture macro reads early. Each group of sinks that shares a clock net (a leaf net, a
+# macro's net, or a clock gate with everything below it) is delayed by a chain of small buffers
+# where the paths entering it fail and the paths leaving it have room. Paths inside a group keep
+# their slack. Registers on port paths stay where the tree put them, since the port budgets count
+# from the mean arrival.
+proc is_sequential { inst } {
+  return [expr { [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock] }]
+}
+
+set port_registers [dict create]
+set seen [dict create]
+set work {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getName] in {clk reg_clk rst_n reg_rst_n scan_en} || [$bterm getNet] eq "NULL"
+       || [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  lappend work [list [$bterm getNet] [$bterm getIoType]]
+}
+while { [llength $work] } {
+  lassign [lindex $work end] net direction
+  set work [lrange $work 0 end-1]
+  if { [dict exists $seen [$net getId]$direction] } {
+    continue
+  }
+  dict set seen [$net getId]$direction 1
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] != ($direction eq "OUTPUT") } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [is_sequential $inst] } {
+      dict set port_registers [$inst getName] 1
+      continue
+    }
+    foreach other [$inst getITerms] {
+      if { [$other getNet] eq "NULL" || [[$other getNet] getSigType] in {POWER GROUND CLOCK} } {
+        continue
+      }
+      if { [$other isOutputSignal] == ($direction eq "INPUT") } {
+        lappend work [list [$other getNet] $direction]
+      }
+    }
+  }
+}
+puts "cts: [dict size $port_registers] registers and gates on port paths"
+
+proc pin_slack { pin } {
+  set slack [get_property $pin slack_max]
+  if { ![string is double -strict $slack] } {
+    return 1e9
+  }
+  return $slack
+}
+
+# Worst slack of the paths that enter (capture) and leave (launch) a group. Pin slacks give both
+# at once; only where the group's own paths may hide the answer are the paths searched, keeping
+# those that cross the group's edge.
+proc group_slacks { insts } {
+  set capture 1e9
+  set launch 1e9
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] in {CLK GCLK rclk wclk} } {
+        continue
+      }
+      set slack [pin_slack [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+      if { [$iterm isOutputSignal] } {
+        set launch [expr { min($launch, $slack) }]
+      } else {
+        set capture [expr { min($capture, $slack) }]
+      }
+    }
+  }
+  if { $capture >= 0 || $launch - $capture >= 2 * $::skew_step } {
+    return [list $capture $launch]
+  }
+
+  set names [dict create]
+  set cells {}
+  foreach inst $insts {
+    dict set names [$inst getName] 1
+    lappend cells [get_cells [$inst getName]]
+  }
+  set capture 1e9
+  foreach path [find_timing_paths -to $cells -path_delay max -group_path_count 40 -endpoint_path_count 1 \
+                  -unique_paths_to_endpoint -sort_by_slack] {
+    set start [get_full_name [get_cells -quiet -of_objects [get_property $path startpoint]]]
+    if { $start eq "" || ![dict exists $names $start] } {
+      set capture [get_property $path slack]
+      break
+    }
+  }
+  set launch 1e9
+  foreach path [find_timing_paths -from $cells -path_delay max -group_path_count 60 -endpoint_path_count 1 \
+                  -sort_by_slack] {
+    set end [get_full_name [get_cells -quiet -of_objects [get_property $path endpoint]]]
+    if { $end eq "" || ![dict exists $names $end] } {
+      set launch [get_property $path slack]
+      break
+    }
+  }
+  return [list $capture $launch]
+}
+
+# Enough buffers to lift the paths in to a few ps above zero, never more than balances both sides.
+proc skew_buffers { capture launch } {
+  if { $capture >= 0 } {
+    return 0
+  }
+  set shift [expr { min(-$capture + $::skew_margin, ($launch - $capture) / 2.0) }]
+  return [expr { int(floor($shift / $::skew_step)) }]
+}
+
+# A group that holds registers on port paths moves only while they stay within the port window
+# of their clock's mean arrival.
+proc port_limit { pins means } {
+  set latest -1e9
+  set clock ""
+  foreach pin $pins {
+    set sta_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+    set latest [expr { max($latest, [get_property $sta_pin arrival_max_rise]) }]
+    set clock [get_full_name [lindex [get_property $sta_pin clocks] 0]]
+  }
+  if { ![llength $pins] } {
+    return 1000
+  }
+  return [expr { max(0, int(floor(([dict get $means $clock] + $::skew_port_window - $latest) / $::skew_step))) }]
+}
+
+set skew_count 0
+for { set round 1 } { $round <= $skew_rounds } { incr round } {
+  set groups [dict create]
+  set gates {}
+  set clock_pins [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [regexp {^(SDF|DFF)} [$master getName]] } {
+      set iterm [$inst findITerm CLK]
+      dict lappend groups [$iterm getNet] $inst
+      set clock [get_full_name [lindex [get_property [get_pins [$inst getName]/CLK] clocks] 0]]
+      dict lappend clock_pins $clock $iterm
+    } elseif { [$master isBlock] } {
+      dict lappend groups [[$inst findITerm rclk] getNet] $inst
+    } elseif { [string match ICG* [$master getName]] } {
+      lappend gates $inst
+    }
+  }
+  set means [dict create]
+  dict for {clock pins} $clock_pins {
+    dict set means $clock [mean_arrival $pins]
+  }
+
+  set moves {}
+  dict for {net sinks} $groups {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set movable 1
+    set port_pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      if { ![is_sequential $inst] } {
+        set movable 0
+      } elseif { [dict exists $port_registers [$inst getName]] && ![[$inst getMaster] isBlock] } {
+        lappend port_pins $iterm
+      }
+    }
+    if { $movable } {
+      set buffers [skew_buffers {*}[group_slacks [lsort -unique $sinks]]]
+      set buffers [expr { min($buffers, [port_limit $port_pins $means]) }]
+      if { $buffers } {
+        lappend moves [list [[$driver getInst] findITerm A] $buffers]
+      }
+    }
+  }
+  foreach gate $gates {
+    set buffers {}
+    set sinks {}
+    tree_parts [[$gate findITerm GCLK] getNet] buffers sinks
+    set members [list $gate]
+    set port_pins {}
+    foreach pin $sinks {
+      lappend members [$pin getInst]
+      if { [dict exists $port_registers [[$pin getInst] getName]] } {
+        lappend port_pins $pin
+      }
+    }
+    set count [skew_buffers {*}[group_slacks $members]]
+    set count [expr { min($count, [port_limit $port_pins $means]) }]
+    if { $count } {
+      lappend moves [list [$gate findITerm CLK] $count]
+    }
+  }
+  puts "cts: useful skew round $round delays [llength $moves] groups"
+  if { ![llength $moves] } {
+    break
+  }
+
+  foreach move $moves {
+    lassign $move iterm buffers
+    set inst [$iterm getInst]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    lassign [$inst getLocation] x y
+    set location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+    for { set i 0 } { $i < $buffers } { incr i } {
+      insert_buffer -buffer_cell $skew_buffer -net [get_nets [[$iterm getNet] getName]] -load_pins $pin \
+        -location $location -buffer_name clkskew_$skew_count -net_name clkskew_net_$skew_count
+      incr skew_count
+    }
+  }
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+}
+puts "cts: $skew_count useful skew buffers"
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -digits 1 > $report_dir/4_cts_latency_skewed.rpt
+
+write_db $build_dir/4_2_skew.odb

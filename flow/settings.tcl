@@ -51,8 +51,10 @@ proc read_libraries { libs } {
 set site asap7sc7p5t
 set target_utilization 0.52
 set aspect_ratio 1.6
-# Scan flops, ties, hold buffers, clock tree and repair over the synthesized cell area
-set growth 1.5
+# Scan flops, ties, hold buffers, clock tree and repair over the synthesized cell area. The plan's
+# first estimate was 1.5; the RTL of the return links measured 1.21 after the tree's repair
+# (cell area 7,840 um2 over 6,457 synthesized), and the rest covers the repair after routing.
+set growth 1.25
 set core_margin 2.16
 set west_band 36.0
 set channel 24.0
@@ -109,12 +111,44 @@ proc report_corner_slack { file } {
   close $report
 }
 
+set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
+set clock_cluster_size 30
+# At 80 um one leaf buffer drove 30 registers over 36 by 78 um, and 14 of its clock pins read
+# 82 ps of slew at TT against the 60 ps limit (runs/signoff-1.rst).
+set clock_cluster_diameter 50
+# Gated branches: the gate drives one buffer, which drives leaf buffers of up to 24 registers.
+set gate_driver_buffer BUFx12_ASAP7_75t_L
+set gate_leaf_buffer BUFx8_ASAP7_75t_L
+set gate_cluster_size 24
+# Useful skew: a BUFx2 driving one clock buffer adds about 20 ps at SS.
+set skew_buffer BUFx2_ASAP7_75t_L
+set skew_step 20.0
+set skew_margin 5.0
+set skew_rounds 2
+# Registers on port paths stay within this much of their clock's mean arrival.
+set skew_port_window 30.0
+set cts_repair_passes 10
+# Global route read 50 ps worse than the placement estimate after the tree on the first run of
+# the return-link RTL, so the repair after the tree aims 20 ps above zero.
+set cts_setup_margin 20.0
 # Added to every hold check at both corners, above the fakeregfile's own 50 ps.
 set hold_margin 15.0
+# Scan hops get buffers in front of SI for at most this many rounds.
+set hop_rounds 6
+# Hold buffers may add at most this share of the instances.
+set hold_buffer_percent 4
 
 # ROUTING
 set route_layer_adjustment 0.25
+# Repair after global route: at most the worst tenth of the failing endpoints and a bounded number
+# of passes. Routed and extracted setup read about 20 ps worse than global route on the first run
+# (runs/route-1.rst), so the repair aims 25 ps above zero, and design repair leaves a tenth of the
+# slew limit, which the routed wires of three nets broke.
+set route_setup_margin 25.0
+set route_slew_margin 10
+set route_repair_tns 10
+set route_repair_passes 4
 set route_end_iteration 64

@@ -7,3 +7,8 @@ gpl-scan,2026-12-20,7e5e2e8,global placement and scan stitch,-104.7 (global plac
 place-2,2026-12-20,7e5e2e8 (flow e4467d9),detailed placement,-5.3,-0.16,,0,,50492,7041.4,43.8,scan chains stitched; SLVT 6.0%; IR estimate VDD 1.22% VSS 1.45%
 cts-trial,2026-12-20,d9c7067,clock tree (trial),-64.0,-11.58,+12.6 (FF),,,,,45,place-1 copy; 847 hold buffers; clk insertion 237 to 316 ps at SS
 route-trial,2026-12-20,d9c7067,detailed route (trial),-105.7 (estimated),,-55.6 (FF),0,0,,,,tree database without timing repair or hold buffers; 37 min 44 s at 8 threads
+cts-1,2026-12-20,7e5e2e8 (place-2 copy),clock tree (stopped),-129.8 (after 4 skew rounds),-8.9,,,,,,,first-draft tree with clusters 30/80 and macros a level up; slot gate enables held by port registers; stopped before repair
+cts-3,2026-12-20,7e5e2e8 (place-2 copy),clock tree (stopped in hold repair),+0.3,0,-32.7 (slow; scan_en free),,,,,,gated branches rebuilt and balanced; 4 skew rounds; hold repair stalled on scan hops after about 1300 buffers
+cts-5,2026-12-20,7e5e2e8 (place-2 copy),clock tree,+1.75,0,+11.4 (FF),,,54197,7494,45,2 skew rounds; 175 skew + 49 balance buffers; 2706 scan-hop and 125 hold buffers; shift hold +29.5/+13.8 ps; records runs/cts-1.rst
+route-1,2026-12-20,7e5e2e8 (place-2 copy),detailed route and GDS,-32.4 (extracted),-6.06,+8.1 (FF),0,0,54343,7373.6,45.0,global route 17.9% usage; bounded repair after global route 6 min; detailed route 41.8 min at 8 threads; signoff timing equals the flow's extraction; records runs/route-1.rst
+signoff-1,2026-12-20,7e5e2e8 netlists (bench of 802d0e4),sign-off run,-32.4,-6.06,met,0,0,54343,7373.6,45.0,fail: slack (setup func SS) electrical (slew FF 0.339 ns) clocks (clock slew TT 81.8 ps) crossings gatesim (stale netlists); pass: drc lvs routing ir (0.97/1.17%) equiv and the rest; records runs/signoff-1.rst

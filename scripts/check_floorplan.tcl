@@ -43,10 +43,14 @@ proc overlaps { box x0 y0 x1 y1 } {
 }
 
 # UTILIZATION
+# Fill is left out, so a routed and filled database is measured like a placed one.
 set used 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if { [$master getType] eq "CORE_SPACER" } {
+    continue
+  }
   set used [expr { $used + [$master getWidth] * double([$master getHeight]) }]
   if { [$master isBlock] } {
     lappend macros $inst

@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -7,15 +8,23 @@ import pya
 technology = pya.Technology()
 technology.load(lyt)
 options = technology.load_layout_options
-# The technology file names its LEF relative to the DEF's folder, which drops every via when the
-# DEF lives elsewhere. The list is given whole here instead.
-options.lefdef_config.lef_files = lefs.split()
+
+# The reader takes LEF paths relative to the DEF's folder. Paths given any other way lose every via
+# with only a warning, so each is made relative to that folder here.
+# The build folder may sit behind a link, so the paths count from the DEF's real folder.
+def_folder = os.path.dirname(os.path.realpath(def_file))
+relative_lefs = [os.path.relpath(os.path.realpath(name), def_folder) for name in lefs.split()]
+for name in relative_lefs:
+    if not os.path.isfile(os.path.join(def_folder, name)):
+        print(f"stream_gds: ERROR {name} not found from {def_folder}")
+        sys.exit(1)
+options.lefdef_config.lef_files = relative_lefs
 
 layout = pya.Layout()
 layout.read(def_file, options)
 top_cell = layout.cell(top)
 if top_cell is None:
-    print(f"stream_gds: no cell {top} in {def_file}")
+    print(f"stream_gds: ERROR no cell {top} in {def_file}")
     sys.exit(1)
 
 # CELL VIEWS
@@ -41,6 +50,17 @@ for cell in result.each_cell():
             errors += 1
     elif cell.name != top and cell.parent_cells() == 0:
         print(f"stream_gds: ERROR orphan cell {cell.name}")
+        errors += 1
+
+# VIAS
+# A stream without signal vias is the symptom of unresolved LEF paths, so each cut layer from V1 to
+# V8 must hold shapes (GDS numbers from the platform's layer map).
+via_layers = {"V1": 21, "V2": 25, "V3": 35, "V4": 45, "V5": 55, "V6": 65, "V7": 75, "V8": 85}
+result_top = result.cell(top)
+for name, number in via_layers.items():
+    index = result.find_layer(number, 0)
+    if index is None or result_top.begin_shapes_rec(index).at_end():
+        print(f"stream_gds: ERROR no {name} shape ({number}/0) in {top}")
         errors += 1
 
 if errors:
