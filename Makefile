@@ -261,3 +261,9 @@ clock-report-case:
 	  echo "clock_report passed a database with an unclocked register"; exit 1; \
 	fi
 	grep '^FAIL' $(LOGS)/check_clock_open_sink.log
+
+# The routed picture in doc/, drawn from the streamed GDS (M3 to M9).
+.PHONY: picture-routed
+picture-routed: finish
+	klayout -zz -rd gds=$(BUILD)/6_final.gds -rd png=doc/l2pf_routed.png -rd width=600 -rd height=900 \
+	  -r scripts/routed_picture.py
