@@ -225,8 +225,10 @@ signoff-checks:
 	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
 	echo "signoff-checks: every check passed"
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
 signoff-run:
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(NUM_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff_run.log
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 \
+	  | tee $(LOGS)/signoff_run.log
 
 cell-report-synth:
 	$(PYTHON) scripts/cell_report.py $(BUILD)/1_synth.v --out $(BUILD)/reports/cell_report_synth.txt

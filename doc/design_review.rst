@@ -64,7 +64,7 @@ commit named in the README.
        ``reg_rst_n`` next to their pins, with a bounded delay in the constraints, and the same
        gated signals qualify the internal writes (DR-16 took ``rst_n`` off ``reg_ack``).
      - bench runs ``reset_clk`` and ``reset_reg``; the constraints' reset section
-     - bench passes; the bound into reg_ack is open
+     - bench passes; the pin-to-pin path from reg_rst_n to reg_ack is untimed (constraints, RESETS)
    * - DR-06
      - Two streams converge on one region from both sides, the set holds the same key twice, and
        the first match migrates the wrong stream.
@@ -95,15 +95,16 @@ commit named in the README.
      - medium
      - Outline from the post-repair area (synthesized area times the measured growth), width
        floor 117.4 um.
-     - floorplan check in CI (utilization on the placed database); runs/ records the growth
-     - placed 43.8%; routed growth open
+     - floorplan check in CI (utilization on the placed database) and on the routed database;
+       runs/place-3.rst and route-2.rst record the growth
+     - growth 1.22 measured; routed 50.7% on 124.3 x 199.0 um
    * - DR-10
      - M6 and M8 are both horizontal, so without M7 power the lower grid and the macro pins can
        float.
      - medium
      - Sparse vertical M7 straps with the V6 cut pitch, their track share budgeted.
      - early sign-off in CI (grid connection on the placed database); full sign-off grid and ir
-     - check_power_grid passes; sign-off grid and ir not run
+     - sign-off grid passes; ir in runs/signoff-2.rst
    * - DR-11
      - Rows span the core, so follow-pin rails and endcaps enter the 15 x 15 um corner.
      - medium
@@ -111,7 +112,7 @@ commit named in the README.
        blockage.
      - floorplan check in CI (nothing on M1 to M4 and no row in the corner), seen to fail on a
        database with a cell there
-     - check passes, and fails on the bad cases
+     - check passes on the routed database, and fails on the bad cases
    * - DR-12
      - With ``cross_region`` set, line 0x3FFF_FFFF_FFFF plus 1 issues line 0, and region 0 with
        a negative stride wraps to the top.
@@ -125,8 +126,9 @@ commit named in the README.
        macro inputs.
      - low
      - The budget table carries them, and T and M logic sits in the macro channels.
-     - placed timing at SS with scan flops, OCV and uncertainty (runs/)
-     - placed WNS -5.3 ps (runs/place-2.rst)
+     - routed and extracted timing at SS and FF with scan flops, hold buffers, OCV and
+       uncertainty (runs/route-2.rst)
+     - setup WNS -4.1 ps, TNS -15.3 ps at SS; hold met
    * - DR-14
      - The cell ceiling of 94,000 lets synthesis hold 141,000 cells.
      - none
@@ -162,7 +164,7 @@ first matching event once its lead has fallen to 0, so it never stays behind dem
      - The plan now states that an in-flight tag or link write replaces the macro's word for
        its set and way in the compare, as the RTL already did.
      - bench run ``hazards`` (evicted region and replaced key at distances 1 to 4)
-     - see verification notes
+     - bench passes
    * - DR-16
      - ``rst_n`` falls near the reg_clk edge that ends a ``reg_ack`` pulse. The pin-gated pulse
        reaches the requester's flop and the bridge's own flop on opposite sides of the edge, so
@@ -171,7 +173,7 @@ first matching event once its lead has fallen to 0, so it never stays behind dem
      - ``rst_n`` no longer reaches ``reg_ack``. The clk reset crosses into reg_clk through a
        synchroniser and stops a new pulse from starting; a pulse that has started completes.
      - bench runs ``reset_clk`` and ``registers``; clock-crossing check of sign-off
-     - see verification notes
+     - bench passes
    * - DR-17
      - The pattern -1, -1, +6 at lines 60, 59, 58, 64, 63, 62, 68 of region R migrates at 64
        and steps back into R at 63, where it finds no entry and no link and allocates an
@@ -181,7 +183,7 @@ first matching event once its lead has fallen to 0, so it never stays behind dem
        left, in another bank. A migration keeps the stream's direction, clears every link of
        the entry it leaves, and the hold window grows to two sets.
      - bench run ``crossing`` (ascending and descending, several boundaries)
-     - see verification notes
+     - bench passes
    * - DR-18
      - Twenty short loops confirm streams and end. Their entries stay valid, so their slots are
        never freed, and a newly confirmed stream gets no prefetches while every slot is idle.
@@ -189,4 +191,4 @@ first matching event once its lead has fallen to 0, so it never stays behind dem
      - A referenced bit per slot, set by its stream's events. A confirmed stream with no free
        slot replaces the lowest unreferenced slot; when all are referenced, all bits are cleared.
      - bench run ``hazards`` (more confirmed streams than slots)
-     - see verification notes
+     - bench passes

@@ -262,6 +262,38 @@ entry can stay valid long after the stream ends when later traffic uses other se
 waiting for eviction alone could leave every slot idle while live streams get no
 prefetches.
 
+Floorplan
+---------
+
+The core is near 1.6:1 in height to width at 52% utilization, counting cells, taps and macros.
+``flow/floorplan.tcl`` computes the outline from the synthesized cell area times a growth
+factor, plus the 20 macros (234.08 um2 each) and the taps, and never goes below the width
+that the macro columns need (117.44 um: the west band, four columns of 8.36 um and two
+channels of 24 um).
+
+The first estimate used a growth of 1.5. The RTL with return links synthesizes to 50,640 cells
+and 6,456.8 um2 of cells. Its first run on the outline of growth 1.5 (131.9 by 211.1 um) had
+7,840 um2 of cells and taps after the tree's repair, a growth of 1.21 (runs/place-3.rst). We fix
+the growth at 1.25, which leaves room for the repair after routing. The outline is then 124.3 um
+wide and 199.0 um tall inside the core margin, 1.60:1, at a planned 51.9%. The routed run on it
+measured a growth of 1.22 and 50.7% (runs/route-2.rst).
+
+- Macros stand in four columns of five, R0 or MY only, so their M4 pins stay on horizontal
+  tracks. C1 (MY) and C2 (R0) face a channel of about 24 um that holds the L and M logic, C3
+  (MY) and C4 (R0, flush with the east edge) a second channel that holds S and T. C1 holds tags 0
+  to 3 and link 0, C2 tags 4 to 7 and link 1, C3 states 0 to 3 and link 2, C4 states 4 to 7 and
+  link 3. The columns span y 10.8 to 159.8 um.
+- The band above the columns holds the register block next to the north pins. The 15 by 15 um
+  keep-out in the northeast corner has its rows cut before taps and the grid, a placement
+  blockage and M1 to M4 routing blockages.
+- The west band holds the intake next to the training pins, then the slots, arbiter, filter
+  and output next to the request pins.
+- Power: M1 and M2 follow-pin rails, M5 and M6 straps that also tie the macros' M4 pins, sparse
+  vertical M7 straps that join M6 to M8, and an M8 and M9 mesh whose M9 straps are the supply
+  pins. Signals use M2 to M7, with M1 for cell pins.
+- Clocks: ``clk`` enters mid-west and ``reg_clk`` north. The macros are taken off the tree
+  before clock tree synthesis and hung on the register tree after it.
+
 Clocks and resets
 -----------------
 
