@@ -12,3 +12,6 @@ cts-3,2026-12-20,7e5e2e8 (place-2 copy),clock tree (stopped in hold repair),+0.3
 cts-5,2026-12-20,7e5e2e8 (place-2 copy),clock tree,+1.75,0,+11.4 (FF),,,54197,7494,45,2 skew rounds; 175 skew + 49 balance buffers; 2706 scan-hop and 125 hold buffers; shift hold +29.5/+13.8 ps; records runs/cts-1.rst
 route-1,2026-12-20,7e5e2e8 (place-2 copy),detailed route and GDS,-32.4 (extracted),-6.06,+8.1 (FF),0,0,54343,7373.6,45.0,global route 17.9% usage; bounded repair after global route 6 min; detailed route 41.8 min at 8 threads; signoff timing equals the flow's extraction; records runs/route-1.rst
 signoff-1,2026-12-20,7e5e2e8 netlists (bench of 802d0e4),sign-off run,-32.4,-6.06,met,0,0,54343,7373.6,45.0,fail: slack (setup func SS) electrical (slew FF 0.339 ns) clocks (clock slew TT 81.8 ps) crossings gatesim (stale netlists); pass: drc lvs routing ir (0.97/1.17%) equiv and the rest; records runs/signoff-1.rst
+place-3,2026-12-20,802d0e4,detailed route (database lost),-11.1 (global route),-1.01,+10.2 (FF),0,0,,12522 (with macros),45,outline of growth 1.5 (131.9 x 211.1 um); growth 1.21 after the tree; route.tcl edited during the run; records runs/place-3.rst
+route-2,2026-12-20,802d0e4 (flow 0844467),detailed route and GDS,-4.1 (extracted),-0.015,+2.3 (FF),0,0,57645,12549 (with macros),50.7,outline 124.3 x 199.0 um at growth 1.25; detailed route 63 min at 6 threads; records runs/route-2.rst
+signoff-2,2026-12-20,802d0e4 (flow 0844467),sign-off run in three parts,-4.1,-0.015,+2.3,0,0,57645,7739.4 (cells),50.7,fail: slack (setup func SS); pass: every other check; IR 0.92/0.99%; records runs/signoff-2.rst

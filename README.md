@@ -2,82 +2,102 @@
 
 Arzamas-L2PF is the L2 multi-stride data prefetch engine of a server core. It learns stride
 patterns from L2 demand misses and first hits on prefetched lines inside 4 KB regions,
-follows a stream into the next region through a region-link table, and issues prefetch line
-addresses into the L2 request queue over a credit-based port. It is one flat ASAP7 block,
-`l2pf`, at 850 MHz (SS, 0.63 V, 100 C), with 20 `fakeregfile_64x64` macros (8 tag, 8 state
-and 4 link banks) and 18 issue slots.
+follows a stream into the next region and back through a region-link table, and issues
+prefetch line addresses into the L2 request queue over a credit-based port. It is one flat
+ASAP7 block, `l2pf`, at 850 MHz (SS, 0.63 V, 100 C), with 20 `fakeregfile_64x64` macros (8
+tag, 8 state and 4 link banks) and 18 issue slots.
 
-![placed l2pf](doc/l2pf_placed.png)
+![routed l2pf](doc/l2pf_routed.png)
 
-The picture is the placed database of the run named below (macros in four columns, west
-band of issue logic, northeast keep-out).
+The picture is the streamed GDS of the routed run named below, drawn by `make picture-routed`
+(M3 to M7 in colour, the M8 and M9 supply mesh hatched; the macros have no layout in the kit,
+so their columns show only the wires over them). `doc/l2pf_placed.png` is an earlier
+placement.
 
 ## Targets and measured results
 
-Figures come from the RTL of commit 7e5e2e8 and the flow of commit e4467d9 (later commits change
-documents, the picture and the clock-tree and routing drafts, which no result uses), on the
-runs recorded in `runs/`. Timing before the clock tree is with ideal clocks at SS (0.63 V,
-100 C), 5% OCV, 10% on the macros (typical view only, so macro figures are estimates) and the
-35 ps setup uncertainty.
+Figures come from the RTL of commit 802d0e4 and the flow of commit 0844467, on the runs
+recorded in `runs/` (`runs/route-2.rst` for the layout, `runs/signoff-2.rst` for the sign-off
+run). Timing is from sign-off's own extraction at SS (0.63 V, 100 C) and FF, with 5% OCV, 10% on
+the macros (typical view only, so macro figures are estimates) and the 35 ps setup uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk` | 850 MHz (1.176 ns) at SS | setup WNS -5.3 ps, TNS -0.16 ns after detailed placement | `runs/place-2.rst` |
-| training throughput | 1000 events per 1000 cycles | 1000 | bench `workload`, `signoff --only bench` |
+| clock `clk` | 850 MHz (1.176 ns) at SS | setup WNS -4.1 ps, TNS -15.3 ps (7 endpoints) at SS after routing; hold +12.1 ps SS, +2.3 ps FF | `runs/route-2.rst`, `runs/signoff-2.rst` |
+| shift mode | 100 MHz on both clocks | met after the tree (hold +30.8 ps SS, +11.4 ps FF) | `runs/route-2.rst`, `runs/signoff-2.rst` |
+| training throughput | 1000 events per 1000 cycles | 1000 | bench `workload`, `runs/signoff-2.rst` |
 | training to request | at most 9 cycles | 8 | bench `latency` |
-| cells | about 47,000 (ceiling 94,000) | 48,158 synthesized, 50,492 placed (macros, taps and buffers in) | `runs/synthesis.rst`, `runs/place-2.rst` |
+| cells | about 47,000 (ceiling 94,000) | 50,640 synthesized; 57,645 routed (2,902 scan-hop, 272 hold and 313 useful-skew buffers in) | `runs/route-2.rst` |
 | issue slots | 16 to 24, planned 20 | 18 | `runs/synthesis.rst` |
-| excluded cells | 0 | 0 in the synthesized netlist | `build/l2pf/cell_report.txt` (`make synth`) |
-| SLVT share | at most 28% of instances | 12.5% synthesized, 6.0% placed | `runs/place-2.rst` |
-| outline | near 1.6:1 at 52% | 130.1 x 208.2 um core, 1.60:1, 43.8% placed | `runs/place-2.rst` |
-| northeast keep-out | 15 x 15 um, no cells, no M1 to M4 | rows cut, placement and M1 to M4 blockages; check passes | `scripts/check_floorplan.tcl` |
-| signal layers | M1 to M7, power M8 and M9 | router limited to M7; M9 straps are the supply pins | `flow/settings.tcl`, `flow/pdn.tcl` |
-| static IR drop | 2.5% per rail at 3 mW per macro | estimate 1.22% VDD, 1.45% VSS (OpenROAD, default activity) | `runs/place-2.rst` |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 | `runs/mutants-1.rst` |
-| coverage | 90% lines and branches | passes | `signoff --only coverage` |
+| excluded cells | 0 | 0 in the synthesized, placed and final netlists and the routed database | `make signoff` own checks |
+| SLVT share | at most 28% of instances | 11.8% synthesized, 7.3% routed | `runs/route-2.rst` |
+| outline | near 1.6:1 at 52% | 124.3 x 199.0 um core, 1.60:1, 50.7% routed (growth 1.22 measured, 1.25 used) | `runs/route-2.rst`, plan (Floorplan) |
+| northeast keep-out | 15 x 15 um, no cells, no M1 to M4 | check passes on the routed database | `scripts/check_floorplan.tcl` |
+| signal layers | M1 to M7, power M8 and M9 | routed on M2 to M7 (M1 pins), 0 violations; sign-off routing passes | `runs/route-2.rst` |
+| static IR drop | 2.5% per rail at 3 mW per macro | VDD 0.92%, VSS 0.99% at TT on the workload, fed over the M9 pin shapes | `runs/signoff-2.rst` |
+| clock insertion and skew | (own measurement) | clk 250 to 446 ps at SS, mean 319, useful skew included; reg_clk 77 to 80 ps | `runs/route-2.rst` |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `runs/mutants-2.rst` |
+| coverage | 90% lines and branches | 99.3% lines, 99.2% branches | `runs/signoff-2.rst` |
 
 ## State
 
-The block is not signed off. The RTL, specification, reference model and bench are complete
-at full size, and the flow reaches detailed placement with stitched scan chains. Clock trees,
-routing, GDS and a whole `signoff run` are not done yet, so no sign-off check beyond function,
-the early constraint checks and placement has run.
+The block is not signed off. Every check of `signoff run` passes on the routed database except
+setup at SS, which misses by 4.1 ps and stands in `signoff/pending`, so a whole run ends SIGNOFF
+OPEN.
 
 Closed:
 - specification (`doc/plan.rst`, `doc/interface.rst`), integration notes, design review table
-- reference model and 12 replay cases, self-checking bench with 12 runs (all pass)
-- full-size RTL with all 20 macros and 18 slots, restricted cell list and its report
-- constraints for `func` and `shift`; `signoff run --early` passes on the placed database
-- floorplan, power grid, global and detailed placement within 5% of the period
-- 16 scan chains stitched by location (15 x 476 or 477 clk flops, 63 reg_clk flops), a scan
-  shift simulation through every chain and a four-state reset simulation, both in CI and both
-  seen to fail on a bad input
+  with the six cases of a second reading (DR-15 to DR-18 changed the design)
+- return links for patterns that step back over a region boundary, a two-set hold window,
+  replacement of unreferenced slots, and `reg_ack` free of `rst_n`, in the RTL, the reference
+  model and the bench
+- reference model, 16 replay cases, self-checking bench with 12 runs; coverage and mutants in
+  CI (`make test`)
+- full-size RTL with all 20 macros and 18 slots; outline fixed from the measured growth (plan,
+  Floorplan)
+- flow from the restricted libraries to a routed, filled and streamed layout: 16 scan chains,
+  balanced clock trees with the macros on the register tree, repair at both corners in both
+  modes, routing on M2 to M7 with 0 violations, GDS with the cells as instances
+- hand-off views (`make views`): LEF abstract, netlist, SDC without the clock driver, Liberty
+  and SPEF per corner in one session each; the Liberty rests on the macro's typical-only view
+  and is an estimate
+- `make signoff`: the whole sign-off run and the project's own checks on the routed data
 
 Open:
-- setup at placement is 5.3 ps short (link-table update from the forwarded direction sums)
-- the flow times shift mode only at sign-off, so the direct scan hops get no hold repair yet
-- clock trees, hold repair, routing, GDS, the hand-off views and `make signoff`: the stage
-  scripts exist as first drafts, and their trials on the first placement missed setup by
-  64 ps after the tree and routed an unrepaired database to 0 violations
-  (`runs/cts-route-trial.rst`), but no stage past placement is in the flow's results yet
-- the raw-reset paths into `reg_ack` have no bound that OpenSTA can meet with the 4.5 ns output
-  delay and the locked 1.176 ns maximum delay
-- the outline is larger than the plan's first estimate, since the table logic is about
-  19,500 cells against the 8,000 planned; it is fixed at RTL freeze from the routed growth
+- setup at SS misses by 4.1 ps on 7 endpoints (-15.3 ps in all), into the tag banks' read
+  address (`signoff/pending`). The repair after global route stopped at -3.0 ps within its
+  bounded passes. An ECO stage that repairs the routed database is not written yet; a first
+  trial of one crashed in detailed routing (`runs/route-1.rst`).
+- the sign-off figures come from three partial runs on the same database (`runs/signoff-2.rst`),
+  one of them on the database written before detailed routing, whose netlist the router does
+  not change; `make signoff` runs one whole run, which has not been run end to end from a clean
+  checkout yet
+- the IR figure feeds each rail over its whole M9 pin shapes; point feeds at a bump pitch were
+  not run
+- hold on the direct scan hops across the useful skew takes 2,902 buffers; less skew between the
+  groups that a chain crosses would need fewer
+- the slot clock-gate enables start from about 1,060 ps of logic and rely on the tree's balance of
+  the gates; a registered enable would remove that dependence
+- `crossings` takes the raw `rst_n` gating of the training and request handshakes on its written
+  reason only; it is not verified by the tool
+- surviving mutants 14, 16, 95 and 104 are explained in `runs/mutants-2.rst` but have no test
+  that kills them
+- the pin-to-pin path from `reg_rst_n` to `reg_ack` is untimed (constraints, RESETS)
+- `doc/l2pf_placed.png` shows an earlier placement on the previous outline
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog of the block, one module per file |
-| `tb/` | self-checking testbench and the simulation models of the macro and the clock-gate cell |
+| `tb/` | self-checking testbench, reset and scan benches, simulation models of the macro and the clock-gate cell |
 | `model/` | cycle-accurate reference model and the generator of the replay cases |
 | `tests/cases/` | replay cases written by `model/gen_cases.py`, and bad inputs for the project's own checks |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the constraints by mode |
-| `scripts/` | restricted cell list, cell and Vt report, floorplan check |
-| `signoff/` | sign-off configuration and the specification's locked limits |
-| `doc/` | plan, interface, integration notes, verification, design review |
-| `runs/` | table of runs and a record of each run that decided something |
+| `scripts/` | restricted cell list, cell and Vt report, floorplan, clock and scan checks, pictures, GDS streaming |
+| `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
+| `doc/` | plan, interface, integration notes, verification, design review, pictures |
+| `runs/` | table of runs, a record of each run that decided something, and the sign-off figures |
 
 ## Commands
 
@@ -88,6 +108,13 @@ global placement and scan stitching at full size, runs `signoff run --early` on 
 and runs the floorplan and scan check and the scan shift simulation. Each of the project's
 own checks also runs on a bad input, where it must fail.
 
+`make signoff` rebuilds everything from a clean checkout to the GDS and the views, then runs
+the whole `signoff run signoff/l2pf.toml` and the project's own checks on the routed data
+(cell and Vt report on the synthesized, placed and final netlists and the routed database,
+floorplan check, clock skew and insertion report at SS and FF, scan shift simulation of the
+final netlist, reset simulation). It runs them all and fails at the end if one failed. The
+stages took about two hours and a half at six threads on a shared machine (`runs/route-2.rst`).
+
 | target | does |
 |---|---|
 | `make lib` | restricted Liberty copies under `build/lib` |
@@ -96,14 +123,19 @@ own checks also runs on a bad input, where it must fail.
 | `make global_place` | scan flops, port buffers, global placement |
 | `make scan` | scan chains stitched by location on the global placement |
 | `make place` | design and timing repair, detailed placement, reports |
-| `make cts`, `make route`, `make finish` | clock trees, routing, fill and GDS (first drafts) |
+| `make cts` | clock trees, gated branches, macro clocks, useful skew, repair in both modes |
+| `make route` | global route, repair, detailed route, extraction and reports |
+| `make finish` | fillers, final database, DEF, netlist and GDS |
+| `make views` | LEF, Liberty and SPEF per corner, netlist and SDC under `build/l2pf/views` |
+| `make signoff` | all of the above, the whole sign-off run and the own checks |
 | `make reset-sim`, `make scan-sim` | four-state reset simulation, scan shift simulation |
-| `make picture` | the placement picture in `doc/` |
+| `make picture`, `make picture-routed` | the placement and routed pictures in `doc/` |
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | regenerates the replay cases and runs the model's own checks |
 
 Stages redo when the content of their inputs changes. `NUM_THREADS` (default 4) pins the
-thread count of every tool.
+thread count of every tool, and `BUILD=build/NAME` runs every stage and check in another
+folder.
 
 ## Tools
 
