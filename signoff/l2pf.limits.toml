@@ -122,3 +122,8 @@ min = 1000
 [[goal]]
 figure = "bench_train_to_request_cycles"
 max = 9
+
+# outline frozen at RTL freeze: core 124.3 x 199.0 um (1.60:1) at 50.7% routed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 26200
