@@ -84,12 +84,17 @@ set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks
 # An asynchronous assertion has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk]
 
-# reg_rst_n reaches its synchroniser and gates reg_ack next to the pin. On the port a
-# set_max_delay would count reg_ack's 4.5 ns output budget against it, so the short pin-to-pin
-# path from reg_rst_n to reg_ack stays untimed and the bound covers the synchroniser alone.
+# reg_rst_n reaches its synchroniser. It is asynchronous, so this path is bounded to one clk period.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports reg_rst_n] -to [all_registers -clock reg_clk -data_pins]
 # An asynchronous assertion has no hold relation to reg_clk.
 set_false_path -hold -from [get_ports reg_rst_n] -to [all_registers -clock reg_clk -data_pins]
+
+# reg_rst_n also forces reg_ack low next to the pin. That pin-to-pin path stays untimed, since no
+# bound applies to it. The fall is asynchronous to reg_clk, so whether the requester sees the pulse
+# at the next reg_clk edge depends on where the fall lands, not on the delay. By the edge after that
+# a whole reg_clk period has passed, and the 4.5 ns output budget leaves 5.5 ns of it for the input
+# buffer, the gate and the output buffer. On the port a set_max_delay would count the budget against
+# the bound, and one that ends at the port's driver would cut reg_ack's own output check there.
 
 # CLOCK CROSSINGS
 # clk and reg_clk are asynchronous. The handshake levels and each domain's synchronised reset
