@@ -230,9 +230,9 @@ reset-sim-case:
 # does not stop the others; the target fails at the end if any failed.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_CHECKS := signoff-run cell-report-synth cell-report-place cell-report-final cell-report-routed \
-  check-floorplan-final clock-report scan-sim-final reset-sim
+  check-floorplan-final clock-report clock-gate-report scan-sim-final reset-sim
 
-.PHONY: signoff signoff-checks $(SIGNOFF_CHECKS) clock-report-case
+.PHONY: signoff signoff-checks $(SIGNOFF_CHECKS) clock-report-case clock-gate-report-case
 
 signoff: views
 	$(MAKE) --no-print-directory signoff-checks
@@ -275,6 +275,13 @@ clock-report:
 	    | tee $(LOGS)/clock_report_$$corner.log; \
 	done
 
+# Gating setup and hold on every clock-gate enable, and the gate's clock against its registers'.
+clock-gate-report:
+	for corner in SS FF; do \
+	  CHECK_DB=$(BUILD)/6_final.odb CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_gate_report.tcl 2>&1 \
+	    | tee $(LOGS)/clock_gate_report_$$corner.log; \
+	done
+
 scan-sim-final:
 	$(PYTHON) scripts/scan_shift_sim.py --db $(BUILD)/6_final.odb --chains $(BUILD)/reports/3_2_scan_chains.rpt \
 	  --work $(BUILD)/scan_sim_final 2>&1 | tee $(LOGS)/scan_sim_final.log
@@ -287,6 +294,18 @@ clock-report-case:
 	  echo "clock_report passed a database with an unclocked register"; exit 1; \
 	fi
 	grep '^FAIL' $(LOGS)/check_clock_open_sink.log
+
+# The clock gate report must fail on a copy of the final database with one enable open and one gate
+# clocked from the port.
+clock-gate-report-case:
+	$(OPENROAD) tests/cases/clock_gate_faults.tcl > $(LOGS)/case_clock_gate_faults.log 2>&1
+	@if CHECK_DB=$(BUILD)/cases/clock_gate_faults.odb $(OPENROAD) scripts/clock_gate_report.tcl \
+	    > $(LOGS)/check_clock_gate_faults.log 2>&1; then \
+	  echo "clock_gate_report passed a database with faulty clock gates"; exit 1; \
+	fi
+	grep -q '^FAIL: .* has no setup check on ENA' $(LOGS)/check_clock_gate_faults.log
+	grep -q '^FAIL: .* setup slack -' $(LOGS)/check_clock_gate_faults.log
+	grep '^FAIL' $(LOGS)/check_clock_gate_faults.log
 
 # Static IR drop with point feeds instead of whole M9 pins, for the integration notes. These are
 # measurements: both configurations exceed the 2.5% that the block meets with its pins fed.
