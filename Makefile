@@ -178,14 +178,17 @@ $(STAMPS)/finish: $(STAMPS)/eco FORCE
 	  $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log)
 
 # VIEWS
-# One session for the abstract, netlist and constraints, then one for each corner.
+# One session for the abstract, netlist and constraints, then one for each corner. The GDS of the
+# finish stage is copied beside them, so that build/l2pf/views holds the whole hand-off.
 views: $(STAMPS)/views
 $(STAMPS)/views: $(STAMPS)/finish FORCE
-	$(call run_stage,$@,$(VIEWS_INPUTS),$(BUILD)/views/$(DESIGN)_FF.lib,\
+	$(call run_stage,$@,$(VIEWS_INPUTS),$(BUILD)/views/$(DESIGN).gds,\
+	  rm -f $(BUILD)/views/$(DESIGN).gds; \
 	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views.log; \
 	  for corner in SS TT FF; do \
 	    L2PF_VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$$corner.log; \
-	  done)
+	  done; \
+	  cp $(BUILD)/6_final.gds $(BUILD)/views/$(DESIGN).gds)
 
 # SCAN
 SCAN_INPUTS := $(STAMPS)/global_place flow/settings.tcl flow/scan_stitch.tcl
@@ -305,3 +308,14 @@ ir-feeds:
 picture-routed: finish
 	klayout -zz -rd gds=$(BUILD)/6_final.gds -rd png=doc/l2pf_routed.png -rd width=600 -rd height=900 \
 	  -r scripts/routed_picture.py
+
+# HAND-OFF
+# The LEF abstract and the timing models are committed in views/; make handoff copies them there
+# from the views of the build, and the sign-off run's rebuilt check compares the two.
+HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib
+
+.PHONY: handoff
+
+handoff: views
+	@mkdir -p views
+	for view in $(HANDOFF_VIEWS); do cp $(BUILD)/views/$$view views/$$view; done

@@ -42,8 +42,9 @@ set corner_libs [concat [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_*_${view_c
   $lib_dir/fakeregfile_64x64.lib]
 read_libraries $corner_libs
 
-# The timing model counts the clock port's driving cell into every arc, so the views are written
-# from a copy of the constraints without a driving cell on the clock ports.
+# The timing model counts a port's driving cell into its arcs: on a clock port into every arc, on
+# a data input into its setup and hold, where the top adds its own driver again. The views are
+# written from a copy of the constraints without set_driving_cell.
 set sdc_source $root/flow/constraints/${design}_func.sdc
 set sdc_text [read [set handle [open $sdc_source]]]
 close $handle
@@ -52,16 +53,9 @@ set first [string first $driver_line $sdc_text]
 if { $first < 0 || $first != [string last $driver_line $sdc_text] } {
   error "views: $sdc_source has not exactly one line '$driver_line'"
 }
-set sdc_views $views_dir/${design}_func_unclocked_drivers.sdc
-set driven_inputs {}
-foreach port [all_inputs] {
-  if { [get_full_name $port] ni {clk reg_clk} } {
-    lappend driven_inputs [get_full_name $port]
-  }
-}
+set sdc_views $views_dir/${design}_func_undriven.sdc
 set handle [open $sdc_views w]
-puts -nonewline $handle [string map [list $driver_line \
-  "set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y \[get_ports {$driven_inputs}\]"] $sdc_text]
+puts -nonewline $handle [string map [list $driver_line ""] $sdc_text]
 close $handle
 
 file delete -force $views_dir/${design}_$view_corner.spef

@@ -133,3 +133,13 @@ reason = "hints 2 and 3 are never sent (interface notes, Ports)"
 what = "unread_input"
 names = ["reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the registers hold no bit above 10 (interface notes, Registers)"
+
+# HAND-OFF VIEWS
+# make handoff copies these from the views of the build (flow/views.tcl)
+[[rebuilt]]
+committed = "views/l2pf.lef"
+built = "$build/views/l2pf.lef"
+
+[[rebuilt]]
+committed = "views/l2pf_*.lib"
+built = "$build/views/l2pf_*.lib"
