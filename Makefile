@@ -233,7 +233,7 @@ reset-sim-case:
 # does not stop the others; the target fails at the end if any failed.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_CHECKS := signoff-run cell-report-synth cell-report-place cell-report-final cell-report-routed \
-  check-floorplan-final clock-report scan-sim-final reset-sim
+  check-floorplan-final clock-report scan-sim-final reset-sim timing-model-check
 
 .PHONY: signoff signoff-checks $(SIGNOFF_CHECKS) clock-report-case
 
@@ -312,10 +312,31 @@ picture-routed: finish
 # HAND-OFF
 # The LEF abstract and the timing models are committed in views/; make handoff copies them there
 # from the views of the build, and the sign-off run's rebuilt check compares the two.
+STA := sta -no_init -no_splash -exit
 HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib
 
-.PHONY: handoff
+.PHONY: handoff timing-model-check timing-model-check-case
 
 handoff: views
 	@mkdir -p views
 	for view in $(HANDOFF_VIEWS); do cp $(BUILD)/views/$$view views/$$view; done
+
+# Each Liberty model against the flat final netlist and its SPEF, at SS and FF.
+timing-model-check:
+	@mkdir -p $(LOGS); failed=""; \
+	for corner in SS FF; do \
+	  MODEL_CORNER=$$corner $(STA) scripts/model_check.tcl 2>&1 | tee $(LOGS)/model_check_$$corner.log \
+	    || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "timing-model-check: failed at$$failed"; exit 1; fi
+
+# The model check must fail on a copy of the SS model with one setup arc 40 ps longer.
+timing-model-check-case:
+	@mkdir -p $(LOGS)
+	tclsh tests/cases/model_arc_shifted.tcl
+	@if MODEL_CORNER=SS MODEL_LIB=$(BUILD)/cases/l2pf_SS_arc_shifted.lib \
+	    MODEL_TABLE=$(BUILD)/cases/model_check_arc_shifted.txt $(STA) scripts/model_check.tcl \
+	    > $(LOGS)/check_model_arc_shifted.log 2>&1; then \
+	  echo "model_check passed a model with a changed arc"; exit 1; \
+	fi
+	grep 'FAIL' $(LOGS)/check_model_arc_shifted.log
