@@ -269,8 +269,10 @@ cell-report-final:
 cell-report-routed:
 	$(PYTHON) scripts/cell_report.py $(BUILD)/6_final.odb --out $(BUILD)/reports/cell_report_routed.txt
 
+# The final database and the hand-off abstract.
 check-floorplan-final:
-	CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_final.log
+	CHECK_DB=$(BUILD)/6_final.odb CHECK_LEF=$(BUILD)/views/$(DESIGN).lef $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(LOGS)/check_floorplan_final.log
 
 clock-report:
 	for corner in SS FF; do \
@@ -315,7 +317,7 @@ picture-routed: finish
 STA := sta -no_init -no_splash -exit
 HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib
 
-.PHONY: handoff timing-model-check timing-model-check-case
+.PHONY: handoff timing-model-check timing-model-check-case check-lef-case
 
 handoff: views
 	@mkdir -p views
@@ -340,3 +342,14 @@ timing-model-check-case:
 	  echo "model_check passed a model with a changed arc"; exit 1; \
 	fi
 	grep 'FAIL' $(LOGS)/check_model_arc_shifted.log
+
+# The abstract check must fail on a copy with a pin on the wrong layer, an obstruction missing and
+# a supply pin off M9.
+check-lef-case:
+	@mkdir -p $(LOGS)
+	tclsh tests/cases/lef_bad_abstract.tcl
+	@if CHECK_DB=$(BUILD)/6_final.odb CHECK_LEF=$(BUILD)/cases/lef_bad_abstract.lef $(OPENROAD) \
+	    scripts/check_floorplan.tcl > $(LOGS)/check_lef_bad_abstract.log 2>&1; then \
+	  echo "check_floorplan passed a bad abstract"; exit 1; \
+	fi
+	grep '^FAIL' $(LOGS)/check_lef_bad_abstract.log

@@ -352,6 +352,179 @@ if { $stitched == 0 } {
   fail "[expr { $scan_flops - $stitched }] scan flops have an open SI"
 }
 
+# LEF ABSTRACT
+# With CHECK_LEF the hand-off abstract is held to the same rules as the database: its size, the
+# side and layer of every signal pin, the keep-out closed on M1 to M4, and the supply pins on M9.
+set pin_layers { west M4 east M4 north M5 south M5 }
+set supply_layer M9
+if { [info exists ::env(CHECK_LEF)] && $::env(CHECK_LEF) ne "" } {
+  set lef_file [file normalize $::env(CHECK_LEF)]
+  if { ![file exists $lef_file] } {
+    fail "missing abstract $lef_file"
+  } else {
+    set handle [open $lef_file]
+    set lef_lines [split [read $handle] "\n"]
+    close $handle
+
+    # Use and shapes of every pin and the obstructions, by layer, in um from the abstract's origin.
+    set lef_size {}
+    set lef_pins {}
+    set pin_shapes {}
+    set lef_obstructions {}
+    set section ""
+    set in_port 0
+    set layer ""
+    set line_number 0
+    foreach line $lef_lines {
+      incr line_number
+      set words [regexp -all -inline {\S+} [string map {";" " "} $line]]
+      switch -- [lindex $words 0] {
+        MACRO { set section macro }
+        SIZE { set lef_size [list [lindex $words 1] [lindex $words 3]] }
+        PIN {
+          set section pin
+          set pin_name [lindex $words 1]
+          dict set lef_pins $pin_name SIGNAL
+          dict set pin_shapes $pin_name {}
+        }
+        USE {
+          if { $section eq "pin" } {
+            dict set lef_pins $pin_name [lindex $words 1]
+          }
+        }
+        OBS { set section obs }
+        LAYER { set layer [lindex $words 1] }
+        RECT {
+          if { [llength $words] != 5 } {
+            fail "abstract line $line_number is not a rectangle: [string trim $line]"
+            continue
+          }
+          set shape [concat $layer [lrange $words 1 4]]
+          if { $section eq "pin" } {
+            dict lappend pin_shapes $pin_name $shape
+          } elseif { $section eq "obs" } {
+            lappend lef_obstructions $shape
+          } else {
+            fail "abstract line $line_number has a rectangle outside a pin or OBS"
+          }
+        }
+        PORT { set in_port 1 }
+        END {
+          if { [lindex $words 1] eq "" } {
+            if { $in_port } {
+              set in_port 0
+            } elseif { $section eq "obs" } {
+              set section macro
+            }
+          } elseif { $section eq "pin" && [lindex $words 1] eq $pin_name } {
+            set section macro
+          }
+        }
+        DIRECTION - SHAPE - CLASS - FOREIGN - ORIGIN - SYMMETRY - SITE - VERSION - BUSBITCHARS - DIVIDERCHAR
+          - UNITS - DATABASE - ANTENNAGATEAREA - ANTENNADIFFAREA - ANTENNAPARTIALMETALAREA {}
+        default {
+          if { [llength $words] } {
+            fail "abstract line $line_number is not understood: [string trim $line]"
+          }
+        }
+      }
+    }
+
+    set width [expr { [$die dx] / double($dbu) }]
+    set height [expr { [$die dy] / double($dbu) }]
+    puts [format "abstract %s: %s x %s um, %d pins, %d obstruction shapes" [file tail $lef_file] \
+      [lindex $lef_size 0] [lindex $lef_size 1] [dict size $lef_pins] [llength $lef_obstructions]]
+    if { [llength $lef_size] != 2 || abs([lindex $lef_size 0] - $width) > 0.001 || abs([lindex $lef_size 1] - $height) > 0.001 } {
+      fail "abstract size $lef_size is not the die's [format {%.3f %.3f} $width $height]"
+    }
+
+    # Signal pins: one per port of the database, on its planned side and layer.
+    set lef_ko_x0 [expr { ($ko_x0 - [$die xMin]) / double($dbu) }]
+    set lef_ko_y0 [expr { ($ko_y0 - [$die yMin]) / double($dbu) }]
+    set signal_ports 0
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if { [$bterm getSigType] in {POWER GROUND} } {
+        continue
+      }
+      incr signal_ports
+      if { ![dict exists $lef_pins $name] } {
+        fail "port $name has no pin in the abstract"
+      }
+    }
+    foreach name [dict keys $lef_pins] {
+      set use [dict get $lef_pins $name]
+      set shapes [dict get $pin_shapes $name]
+      if { [llength $shapes] == 0 } {
+        fail "abstract pin $name has no shape"
+        continue
+      }
+      if { $use in {POWER GROUND} } {
+        foreach shape $shapes {
+          if { [lindex $shape 0] ne $supply_layer } {
+            fail "supply pin $name has a shape on [lindex $shape 0], not $supply_layer"
+          }
+        }
+        continue
+      }
+      set side ""
+      foreach { pattern planned } $pin_sides {
+        if { [string match $pattern $name] } {
+          set side $planned
+          break
+        }
+      }
+      if { $side eq "" } {
+        fail "abstract pin $name has no planned side"
+        continue
+      }
+      foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        set on(west) [expr { abs($x0) < 0.001 }]
+        set on(east) [expr { abs($x1 - $width) < 0.001 }]
+        set on(south) [expr { abs($y0) < 0.001 }]
+        set on(north) [expr { abs($y1 - $height) < 0.001 }]
+        if { !$on($side) } {
+          fail "abstract pin $name at ($x0, $y0) is not on the $side edge"
+        }
+        if { $layer ne [dict get $pin_layers $side] } {
+          fail "abstract pin $name is on $layer, not [dict get $pin_layers $side]"
+        }
+        if { $x1 > $lef_ko_x0 && $y1 > $lef_ko_y0 } {
+          fail "abstract pin $name lies in the keep-out"
+        }
+      }
+    }
+    foreach use {POWER GROUND} {
+      set found 0
+      dict for { name pin_use } $lef_pins {
+        if { $pin_use eq $use } {
+          incr found
+        }
+      }
+      if { !$found } {
+        fail "the abstract has no $use pin"
+      }
+    }
+
+    # The keep-out must stay closed to the top's routing on M1 to M4.
+    foreach layer $keepout_layers {
+      set covered 0
+      foreach shape $lef_obstructions {
+        lassign $shape shape_layer x0 y0 x1 y1
+        if { $shape_layer eq $layer && $x0 <= $lef_ko_x0 && $y0 <= $lef_ko_y0
+             && $x1 >= $width - 0.001 && $y1 >= $height - 0.001 } {
+          set covered 1
+        }
+      }
+      if { !$covered } {
+        fail "no $layer obstruction of the abstract covers the keep-out"
+      }
+    }
+    puts "abstract: $signal_ports signal ports of the database checked against [dict size $lef_pins] pins"
+  }
+}
+
 if { $failures } {
   puts "check_floorplan: $failures failures in $database"
   exit 1
