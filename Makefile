@@ -317,11 +317,17 @@ picture-routed: finish
 STA := sta -no_init -no_splash -exit
 HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib
 
-.PHONY: handoff timing-model-check timing-model-check-case check-lef-case
+.PHONY: handoff timing-model-check timing-model-check-case check-lef-case cell-document
 
 handoff: views
 	@mkdir -p views
 	for view in $(HANDOFF_VIEWS); do cp $(BUILD)/views/$$view views/$$view; done
+
+# doc/cell_report.rst from the synthesized, placed and final netlists, the stage databases and
+# the routed database; CELL_RUN names the run record of the build.
+CELL_RUN ?= signoff-3
+cell-document:
+	$(PYTHON) scripts/cell_document.py --build $(BUILD) --run $(CELL_RUN) --out doc/cell_report.rst
 
 # Each Liberty model against the flat final netlist and its SPEF, at SS and FF.
 timing-model-check:

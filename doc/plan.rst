@@ -329,6 +329,54 @@ counter but EVENTS. The intake entries and the EVENTS counter are clocked freely
 straight from the training port, and behind a gate the bench's input changes at the edge
 would be seen by simulators in different orders.
 
+Cell list
+---------
+
+The yield team's cell list is applied by ``scripts/restrict_liberty.py`` (``make lib``). It reads
+the kit's NLDM Liberty files of the three flavours at SS, TT and FF and writes copies under
+``build/lib`` without the barred cells. Synthesis, every OpenROAD stage and every repair read only
+these copies, so a barred cell can never be chosen. The script also writes ``build/lib/cell_list.txt``
+with every kept and removed cell of each file and the rule that removed it.
+
+=======================  ======================================================  ========================
+rule                     cells removed                                           in each file
+=======================  ======================================================  ========================
+``aoi_oai_three_input``  AOI and OAI cells with a three-input group (AOI31,       10 in AO, 10 in OA
+                         AOI311, AOI32, AOI321, AOI322, AOI33, AOI331, AOI332,
+                         AOI333 and the OAI twins)
+``maj_fa_ha``            MAJx2, MAJx3, MAJIxp5, FAx1, HAxp5                      5 in SIMPLE
+``below_1x``             every logic cell below 1x drive, by the ``xp`` in its   9 in AO, 9 in OA,
+                         name (AOI21xp5, NAND2xp5, INVxp67, and the HB hold      15 in SIMPLE,
+                         buffers)                                                6 in INVBUF
+``slvt_sequential``      every cell of the SLVT sequential file: flops, scan     33 in SEQ of SLVT
+                         flops, latches and clock gates
+=======================  ======================================================  ========================
+
+A rule is checked in order, and a cell is counted under the first that bars it, so AOI22xp5
+counts as below 1x and AOI31xp33 as a three-input group. From the run output of ``make lib`` in
+the build of the signed-off run (runs/signoff-3.rst), each corner gives these removed and kept
+counts per file:
+
+=======  ==  ==  ======  ======  ===  =======  ====
+flavour  AO  OA  SIMPLE  INVBUF  SEQ  removed  kept
+=======  ==  ==  ======  ======  ===  =======  ====
+LVT      19  19  20      6       0    64       138
+RVT      19  19  20      6       0    64       138
+SLVT     19  19  20      6       33   97       105
+=======  ==  ==  ======  ======  ===  =======  ====
+
+Over the 45 files that is 1,143 cells kept and 675 removed (225 a corner). The macro's view is
+copied unchanged. Tap, filler and decap cells are not logic and stay. The script stops when a
+rule removes nothing from a file where it applies, or when a cell that must stay (NAND2x1,
+SDFHx1, ICGx1 and a few more) is missing, so a renamed kit file cannot pass unnoticed.
+
+The kit's DRC and LVS decks still apply because the script only removes. It deletes whole cell
+groups from run-time copies of the Liberty files and changes no remaining cell, and it touches
+no LEF, GDS or SPICE netlist of the kit. Every cell in the layout is therefore a kit cell with
+its own layout, abstract and netlist, and the block is one that the kit's decks already cover.
+The cell report (doc/cell_report.rst) confirms that no netlist or database of the run holds a
+removed cell.
+
 Module map
 ----------
 
