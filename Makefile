@@ -317,7 +317,8 @@ picture-routed: finish
 STA := sta -no_init -no_splash -exit
 HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib
 
-.PHONY: handoff timing-model-check timing-model-check-case check-lef-case cell-document
+.PHONY: handoff integration-tables timing-model-check timing-model-check-case check-lef-case \
+  cell-document
 
 handoff: views
 	@mkdir -p views
@@ -328,6 +329,10 @@ handoff: views
 CELL_RUN ?= signoff-3
 cell-document:
 	$(PYTHON) scripts/cell_document.py --build $(BUILD) --run $(CELL_RUN) --out doc/cell_report.rst
+
+# The port, latency and model tables of the integration notes, from the views and the model check.
+integration-tables: views
+	$(PYTHON) scripts/port_table.py --build $(BUILD) --run $(CELL_RUN) --out doc/integration_tables.rst
 
 # Each Liberty model against the flat final netlist and its SPEF, at SS and FF.
 timing-model-check:

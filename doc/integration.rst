@@ -1,9 +1,78 @@
 Integration notes
 =================
 
-These notes are for the team that places ``l2pf`` in the core's L2 partition. The port
-behaviour is in the interface notes (doc/interface.rst), the floorplan and clocking in the
-plan (doc/plan.rst).
+These notes are for the team that places ``l2pf``, the L2 multi-stride prefetch engine, in the
+core's L2 partition. The block is one hard macro of 128.628 by 203.31 um with its training and
+request ports on the west edge, its register port on the north edge and its scan ports on the
+south edge. Port behaviour is in the interface notes (doc/interface.rst), and the floorplan and
+clocking in the plan (doc/plan.rst). Every figure below comes from the build of the signed-off
+run (runs/signoff-3.rst) unless it names another run.
+
+Views
+-----
+
+``make views`` writes every view from the final database under ``build/l2pf/views``, and ``make
+handoff`` copies the abstract and the timing models into ``views/`` of the repository.
+
+==========================  =============================================================
+view                        use
+==========================  =============================================================
+``l2pf.gds``                layout for the top's GDS merge (copy of the finish stage's)
+``l2pf.lef``                abstract for the top's floorplan and routing (committed)
+``l2pf_SS.lib``             timing model for setup at the slow corner (committed)
+``l2pf_TT.lib``             timing model for power and typical timing (committed)
+``l2pf_FF.lib``             timing model for hold at the fast corner (committed)
+``l2pf.v``                  flat netlist without fill and taps, for flat timing
+``l2pf_SS.spef`` and so on  parasitics of each corner, for flat timing with ``l2pf.v``
+``l2pf_func.sdc``           the block's own functional constraints, for flat timing
+``l2pf_shift.sdc``          the block's own shift-mode constraints, for flat timing
+==========================  =============================================================
+
+Which view to read in which mode:
+
+- Functional mode, while the top is planned and built: the Liberty models, SS for setup and FF
+  for hold. They are written from the functional constraints only.
+- Functional mode at the top's sign-off: the flat netlist with the SPEF of each corner and the
+  block's ``l2pf_func.sdc`` loaded beside the top's constraints, because the models are
+  optimistic in the ways listed under Timing models.
+- Shift mode: the flat netlist and ``l2pf_shift.sdc`` alone. The models carry the scan ports
+  with ``scan_en`` at 0, which is not the shift path.
+
+Ports and timing
+----------------
+
+The tables below are written by a script from the views. Budgets count from the mean clock
+arrival at the block's registers, as the specification sets them. Every port that switches is
+driven from, or goes into, a flop next to its pin. The three handshake outputs are also forced
+low by the raw reset of their own domain (``tr_ready`` and ``pf_req_valid`` by ``rst_n``,
+``reg_ack`` by ``reg_rst_n``), so they fall as soon as that reset pin falls.
+
+.. include:: integration_tables.rst
+
+Timing models
+~~~~~~~~~~~~~
+
+We compare each model with the flat netlist at SS and FF in ``make timing-model-check``
+(runs/views-1.rst). A difference above 5 ps fails unless it has one of these causes, which the
+top must allow for:
+
+- Setup and hold at the inputs carry no OCV derate in the model. Against the flat netlist with
+  5% OCV the model reads setup up to 30 ps smaller and hold up to 24 ps smaller at SS (17 and 16
+  ps at FF), so the top sees margins that sign-off does not. The table above gives both.
+- The model has one clock-to-output arc per output, the latest path, and writes no earliest one.
+  The earliest output change is therefore up to 56 ps later than flat at SS and 30 ps at FF,
+  and 166 ps and 81 ps at ``tr_ready`` and ``pf_req_valid``, whose earliest path starts at
+  another register. Hold at the receivers must be judged with the flat netlist, or with the
+  flat figures above.
+- The latest clock-to-output holds about half of the 5% late derate, up to 15 ps earlier than
+  flat at SS.
+- ``rst_n`` and ``reg_rst_n`` have no hold arc, because the constraints give the asynchronous
+  reset pins none.
+
+The models are written without a driving cell on any input, so the top's own driver is counted
+once. No port path in the comparison meets a register file macro, so the port figures do not
+rest on its typical-only view. The clock latency at FF and TT and the macros' own timing do, and
+are estimates.
 
 Requirements on the neighbours
 ------------------------------
@@ -18,39 +87,56 @@ Requirements on the neighbours
 - The register requester holds ``reg_req`` and its payload until ``reg_ack``, then drops
   ``reg_req`` for at least one ``reg_clk`` cycle.
 - ``scan_en`` is 0 in functional operation.
-- At power-up both resets are asserted, and ``reg_rst_n`` is held low for at least three
-  ``reg_clk`` cycles while ``rst_n`` is low. The clk half of the register handshake is not
-  cleared by ``rst_n``, so only the bridge's reset, seen in the clk domain while the clk reset
-  is in effect, clears a write replay left in an unknown state at power-up.
 
-Timing at the boundary
-----------------------
+Resets
+------
 
-All budgets are the specification's, measured from the mean clock arrival at the block's
-registers.
+Both resets are asynchronous at the pins and synchronised inside, each in its own domain by
+two flops and a third that holds the synchronous reset. A domain's reset therefore acts three
+to four edges of its clock after its pin falls and ends three to four edges after it rises.
 
-==========================  =======  ===============================
-ports                       clock    budget outside the block
-==========================  =======  ===============================
-``tr_valid``, ``tr_addr``,  clk      input arrives 590 ps after the edge
-``tr_type``
-``tr_ready``                clk      470 ps for the receiver after the output
-``pf_req_*``                clk      470 ps for the receiver
-``pf_credit``               clk      input arrives 410 ps after the edge
-``reg_*``                   reg_clk  45% of the 10 ns period each side
-``scan_*`` (shift)          both     40% of the 10 ns period each side
-==========================  =======  ===============================
+==============  =======  =====================================================================
+reset           domain   what it does alone
+==============  =======  =====================================================================
+``rst_n``       clk      ``tr_ready`` and ``pf_req_valid`` are 0 from the pin falling. The
+                         intake, pipeline, valid bits, slots, filter, credits (to 8), counters
+                         and registers clear. Credit returns are ignored. The clk half of the
+                         register handshake is not cleared while a request is pending, and an
+                         access not yet performed is performed after the reset. ``reg_ack``
+                         pulses already started complete.
+``reg_rst_n``   reg_clk  ``reg_ack`` is 0 from the pin falling. The bridge resets and the access
+                         in flight gets no acknowledge; a request that had reached the clk side
+                         is performed there once. The clk domain and the traffic go on.
+both            both     every register returns to its reset value and no write is replayed
+==============  =======  =====================================================================
 
-Every port that switches is driven from, or goes into, a flop next to its pin. The three
-handshake outputs are also forced low by the raw resets, so they fall as soon as a reset pin
-falls and rise only after the synchronised reset ends.
+Sequencing at power-up and afterwards:
 
-Clocks and resets
------------------
+- Both resets are asserted at power-up with both clocks running, and ``reg_rst_n`` is held low
+  for at least three ``reg_clk`` cycles while ``rst_n`` is low. Only the bridge's reset, seen in
+  the clk domain while the clk reset is in effect, clears a write replay left in an unknown
+  state at power-up.
+- Each reset pin stays low for at least three cycles of its own clock.
+- Either reset may later be asserted alone, in any cycle. ``tr_ready`` is 1 in the first cycle
+  after the clk domain's synchronised reset ends, and an event offered then is accepted. The
+  bridge takes a request in the first reg_clk cycle after its own reset ends.
+- The L2 request queue's prefetch credit logic is reset with ``rst_n``, as above.
 
-``clk`` (850 MHz) enters on the west edge at mid-height and ``reg_clk`` (100 MHz,
-asynchronous) on the north edge. The resets are asynchronous at the pins and synchronised
-inside. Either reset may be asserted alone. The outcome of each is in the interface notes.
+Keep-out
+--------
+
+The core's northeast 15 by 15 um, with the margin up to the die corner (x 111.468 to 128.628 um,
+y 186.150 to 203.310 um in the abstract), is kept for the core's thermal sensor and process
+monitor. The block places no cell, tap, endcap or rail there and routes nothing on M1 to M4,
+and no signal pin of the block lies there. The floorplan check holds the final database and
+the abstract to this.
+
+The abstract is written with every occupied layer obstructed over the whole outline, so it
+also covers the corner on every layer, M1 to M9. A tool that reads it can therefore place and
+route nothing in the corner. The block's own M5 to M7 signal wires and its M8 and M9 supply
+mesh may still cross the corner. If the sensor is to sit inside the block's outline, the
+abstract needs a cut-out there and the block's wires above M4 must be kept out of it, which
+neither the flow nor the abstract provides yet.
 
 Power
 -----
