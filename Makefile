@@ -318,7 +318,7 @@ STA := sta -no_init -no_splash -exit
 HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib
 
 .PHONY: handoff integration-tables timing-model-check timing-model-check-case check-lef-case \
-  cell-document
+  cell-document picture-layout
 
 handoff: views
 	@mkdir -p views
@@ -329,6 +329,14 @@ handoff: views
 CELL_RUN ?= signoff-3
 cell-document:
 	$(PYTHON) scripts/cell_document.py --build $(BUILD) --run $(CELL_RUN) --out doc/cell_report.rst
+
+# The README picture from the final database: macro columns (T tag, S state, L link banks), cell
+# density in 5 um bins in steps of 20%, the keep-out hatched and each interface's pins in a colour.
+picture-layout: finish
+	@mkdir -p build/picture
+	LAYOUT_DB=$(BUILD)/6_final.odb LAYOUT_BOXES=build/picture/density.txt $(OPENROAD) scripts/layout_density.tcl
+	klayout -zz -rd boxes=build/picture/density.txt -rd png=doc/l2pf_layout.png -rd width=400 -rd height=640 \
+	  -rd text_size=3 -r scripts/layout_picture.py
 
 # The port, latency and model tables of the integration notes, from the views and the model check.
 integration-tables: views
