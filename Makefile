@@ -318,7 +318,7 @@ STA := sta -no_init -no_splash -exit
 HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib
 
 .PHONY: handoff integration-tables timing-model-check timing-model-check-case check-lef-case \
-  cell-document picture-layout
+  cell-document picture-layout release release-checks
 
 handoff: views
 	@mkdir -p views
@@ -372,3 +372,46 @@ check-lef-case:
 	  echo "check_floorplan passed a bad abstract"; exit 1; \
 	fi
 	grep '^FAIL' $(LOGS)/check_lef_bad_abstract.log
+
+# RELEASE
+# make release rebuilds every stage from a clean checkout, printing the wall-clock time of each,
+# then runs the sign-off command with the release bars, every own check of make signoff and the
+# bad-input cases of the hand-off checks. A failing check does not stop the others; the target
+# fails at the end if any failed.
+STAGES := lib synth floorplan global_place scan place cts route eco finish views
+RELEASE_OUT ?= build/signoff/release
+RELEASE_CHECKS := release-run $(filter-out signoff-run,$(SIGNOFF_CHECKS)) timing-model-check-case check-lef-case
+
+.PHONY: release-run
+
+release:
+	@if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then \
+	  echo "release: the checkout has local changes"; exit 1; \
+	fi
+	@mkdir -p $(LOGS); echo "release: commit $$(git rev-parse HEAD)" | tee $(LOGS)/release_times.log
+	@for stage in $(STAGES); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$stage || exit 1; \
+	  echo "release: $$stage took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/release_times.log; \
+	done
+	$(MAKE) --no-print-directory release-checks
+
+release-checks:
+	@mkdir -p $(LOGS); failed=""; \
+	for check in $(RELEASE_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    echo "release-checks: $$check passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    echo "release-checks: $$check FAILED in $$(( $$(date +%s) - start )) s"; failed="$$failed $$check"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release-checks: failed:$$failed"; exit 1; fi; \
+	echo "release-checks: every check passed"
+
+# The release bars compare the run's figures with runs/signoff.csv, and the command refuses
+# --record with --release. The record comes from an earlier whole run on the same commit
+# (make signoff SIGNOFF_FLAGS=--record), committed before the release.
+release-run:
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(NUM_THREADS) --release --out $(RELEASE_OUT) 2>&1 \
+	  | tee $(LOGS)/release_run.log
