@@ -71,8 +71,8 @@ top must allow for:
 
 The models are written without a driving cell on any input, so the top's own driver is counted
 once. No port path in the comparison meets a register file macro, so the port figures do not
-rest on its typical-only view. The clock latency at FF and TT and the macros' own timing do, and
-are estimates.
+rest on its typical-only view. The clock latency does, since the same tree clocks the macros,
+and so does every path through a macro inside the block. Those figures are estimates.
 
 Requirements on the neighbours
 ------------------------------

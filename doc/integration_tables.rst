@@ -51,9 +51,8 @@ Clock latency
 
 The earliest and latest clock arrival at the block's registers, in ps from the clock pin, as
 the timing models give them (min and max clock tree path). They count no driving cell on
-the clock pin, since the top's tree drives it. At FF and TT they rest on the same tree,
-and the register file's clock pins count with its typical view, so they are estimates
-there.
+the clock pin, since the top's tree drives it. The same tree clocks the 20 register file
+macros, whose only view is typical at every corner, so these figures are estimates.
 
 ===========  ==============  ==============  ==============
 clock        SS              TT              FF

@@ -57,7 +57,7 @@ Known limits
   output has only its latest clock-to-output arc (runs/views-1.rst). The top signs off its
   boundary with the flat netlist and SPEF.
 - The register file has only a typical view, derated 10%. Every figure on a path through a
-  macro, and the models' clock latency at TT and FF, are estimates.
+  macro, and the models' clock latency, are estimates.
 - The abstract obstructs every layer over the whole outline, the northeast keep-out included.
   A sensor placed inside the outline needs a cut-out that the flow does not make.
 - Static IR drop meets 2.5% only with each M9 pin fed along its length (runs/ir-feeds-1.rst).

@@ -91,8 +91,8 @@ the SS model with the setup of ``tr_addr[5]`` made 40 ps longer
 
 No port path in the comparison passes through a register file macro (the worst paths of all
 ports at SS were listed and none reaches one), so these port figures do not rest on the macro's
-typical-only view. The clock latency of the models at TT and FF and everything the models say
-about paths inside the block do, and are estimates.
+typical-only view. The clock latency of the models, since the same tree clocks the macros, and
+every path through a macro inside the block do, and are estimates.
 
 Not checked: the TT model (only SS and FF are compared), the shift mode (the models are written
 from the functional constraints, and shift timing at the top must use the flat netlist with
