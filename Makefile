@@ -178,14 +178,17 @@ $(STAMPS)/finish: $(STAMPS)/eco FORCE
 	  $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log)
 
 # VIEWS
-# One session for the abstract, netlist and constraints, then one for each corner.
+# One session for the abstract, netlist and constraints, then one for each corner. The GDS of the
+# finish stage is copied beside them, so that build/l2pf/views holds the whole hand-off.
 views: $(STAMPS)/views
 $(STAMPS)/views: $(STAMPS)/finish FORCE
-	$(call run_stage,$@,$(VIEWS_INPUTS),$(BUILD)/views/$(DESIGN)_FF.lib,\
+	$(call run_stage,$@,$(VIEWS_INPUTS),$(BUILD)/views/$(DESIGN).gds,\
+	  rm -f $(BUILD)/views/$(DESIGN).gds; \
 	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views.log; \
 	  for corner in SS TT FF; do \
 	    L2PF_VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$$corner.log; \
-	  done)
+	  done; \
+	  cp $(BUILD)/6_final.gds $(BUILD)/views/$(DESIGN).gds)
 
 # SCAN
 SCAN_INPUTS := $(STAMPS)/global_place flow/settings.tcl flow/scan_stitch.tcl
@@ -230,7 +233,7 @@ reset-sim-case:
 # does not stop the others; the target fails at the end if any failed.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_CHECKS := signoff-run cell-report-synth cell-report-place cell-report-final cell-report-routed \
-  check-floorplan-final clock-report clock-gate-report scan-sim-final reset-sim
+  check-floorplan-final clock-report clock-gate-report scan-sim-final reset-sim timing-model-check
 
 .PHONY: signoff signoff-checks $(SIGNOFF_CHECKS) clock-report-case clock-gate-report-case
 
@@ -266,8 +269,10 @@ cell-report-final:
 cell-report-routed:
 	$(PYTHON) scripts/cell_report.py $(BUILD)/6_final.odb --out $(BUILD)/reports/cell_report_routed.txt
 
+# The final database and the hand-off abstract.
 check-floorplan-final:
-	CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_final.log
+	CHECK_DB=$(BUILD)/6_final.odb CHECK_LEF=$(BUILD)/views/$(DESIGN).lef $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(LOGS)/check_floorplan_final.log
 
 clock-report:
 	for corner in SS FF; do \
@@ -324,3 +329,108 @@ ir-feeds:
 picture-routed: finish
 	klayout -zz -rd gds=$(BUILD)/6_final.gds -rd png=doc/l2pf_routed.png -rd width=600 -rd height=900 \
 	  -r scripts/routed_picture.py
+
+# HAND-OFF
+# The LEF abstract and the timing models are committed in views/; make handoff copies them there
+# from the views of the build, and the sign-off run's rebuilt check compares the two.
+STA := sta -no_init -no_splash -exit
+HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib
+
+.PHONY: handoff integration-tables timing-model-check timing-model-check-case check-lef-case \
+  cell-document picture-layout release release-checks
+
+handoff: views
+	@mkdir -p views
+	for view in $(HANDOFF_VIEWS); do cp $(BUILD)/views/$$view views/$$view; done
+
+# doc/cell_report.rst from the synthesized, placed and final netlists, the stage databases and
+# the routed database; CELL_RUN names the run record of the build.
+CELL_RUN ?= signoff-3
+cell-document:
+	$(PYTHON) scripts/cell_document.py --build $(BUILD) --run $(CELL_RUN) --out doc/cell_report.rst
+
+# The README picture from the final database: macro columns (T tag, S state, L link banks), cell
+# density in 5 um bins in steps of 20%, the keep-out hatched and each interface's pins in a colour.
+picture-layout: finish
+	@mkdir -p build/picture
+	LAYOUT_DB=$(BUILD)/6_final.odb LAYOUT_BOXES=build/picture/density.txt $(OPENROAD) scripts/layout_density.tcl
+	klayout -zz -rd boxes=build/picture/density.txt -rd png=doc/l2pf_layout.png -rd width=400 -rd height=640 \
+	  -rd text_size=3 -r scripts/layout_picture.py
+
+# The port, latency and model tables of the integration notes, from the views and the model check.
+integration-tables: views
+	$(PYTHON) scripts/port_table.py --build $(BUILD) --run $(CELL_RUN) --out doc/integration_tables.rst
+
+# Each Liberty model against the flat final netlist and its SPEF, at SS and FF.
+timing-model-check:
+	@mkdir -p $(LOGS); failed=""; \
+	for corner in SS FF; do \
+	  MODEL_CORNER=$$corner $(STA) scripts/model_check.tcl 2>&1 | tee $(LOGS)/model_check_$$corner.log \
+	    || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "timing-model-check: failed at$$failed"; exit 1; fi
+
+# The model check must fail on a copy of the SS model with one setup arc 40 ps longer.
+timing-model-check-case:
+	@mkdir -p $(LOGS)
+	tclsh tests/cases/model_arc_shifted.tcl
+	@if MODEL_CORNER=SS MODEL_LIB=$(BUILD)/cases/l2pf_SS_arc_shifted.lib \
+	    MODEL_TABLE=$(BUILD)/cases/model_check_arc_shifted.txt $(STA) scripts/model_check.tcl \
+	    > $(LOGS)/check_model_arc_shifted.log 2>&1; then \
+	  echo "model_check passed a model with a changed arc"; exit 1; \
+	fi
+	grep 'FAIL' $(LOGS)/check_model_arc_shifted.log
+
+# The abstract check must fail on a copy with a pin on the wrong layer, an obstruction missing and
+# a supply pin off M9.
+check-lef-case:
+	@mkdir -p $(LOGS)
+	tclsh tests/cases/lef_bad_abstract.tcl
+	@if CHECK_DB=$(BUILD)/6_final.odb CHECK_LEF=$(BUILD)/cases/lef_bad_abstract.lef $(OPENROAD) \
+	    scripts/check_floorplan.tcl > $(LOGS)/check_lef_bad_abstract.log 2>&1; then \
+	  echo "check_floorplan passed a bad abstract"; exit 1; \
+	fi
+	grep '^FAIL' $(LOGS)/check_lef_bad_abstract.log
+
+# RELEASE
+# make release rebuilds every stage from a clean checkout, printing the wall-clock time of each,
+# then runs the sign-off command with the release bars, every own check of make signoff and the
+# bad-input cases of the hand-off checks. A failing check does not stop the others; the target
+# fails at the end if any failed.
+STAGES := lib synth floorplan global_place scan place cts route eco finish views
+RELEASE_OUT ?= build/signoff/release
+RELEASE_CHECKS := release-run $(filter-out signoff-run,$(SIGNOFF_CHECKS)) timing-model-check-case check-lef-case
+
+.PHONY: release-run
+
+release:
+	@if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then \
+	  echo "release: the checkout has local changes"; exit 1; \
+	fi
+	@mkdir -p $(LOGS); echo "release: commit $$(git rev-parse HEAD)" | tee $(LOGS)/release_times.log
+	@for stage in $(STAGES); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$stage || exit 1; \
+	  echo "release: $$stage took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/release_times.log; \
+	done
+	$(MAKE) --no-print-directory release-checks
+
+release-checks:
+	@mkdir -p $(LOGS); failed=""; \
+	for check in $(RELEASE_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    echo "release-checks: $$check passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    echo "release-checks: $$check FAILED in $$(( $$(date +%s) - start )) s"; failed="$$failed $$check"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release-checks: failed:$$failed"; exit 1; fi; \
+	echo "release-checks: every check passed"
+
+# The release bars compare the run's figures with runs/signoff.csv, and the command refuses
+# --record with --release. The record comes from an earlier whole run on the same commit
+# (make signoff SIGNOFF_FLAGS=--record), committed before the release.
+release-run:
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(NUM_THREADS) --release --out $(RELEASE_OUT) 2>&1 \
+	  | tee $(LOGS)/release_run.log
