@@ -56,6 +56,19 @@ set height [expr { max($core_area / $width, $height_floor) }]
 set width [expr { ceil($width / $site_width) * $site_width }]
 set height [expr { ceil($height / $row_height) * $row_height }]
 
+# FROZEN OUTLINE
+# The outline was fixed at RTL freeze from the growth measured then, and the limits hold the die
+# to it. A later RTL change is placed inside it and moves only the utilization.
+set frozen_width 124.308
+set frozen_height 198.990
+if { $frozen_width < $width_floor || $frozen_height < $height_floor } {
+  error "frozen outline $frozen_width x $frozen_height um is below the column floors"
+}
+puts [format "floorplan: computed core %.3f x %.3f um, frozen core %.3f x %.3f um" \
+  $width $height $frozen_width $frozen_height]
+set width $frozen_width
+set height $frozen_height
+
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr { $core_x0 + $width }]
