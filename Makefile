@@ -145,7 +145,7 @@ FORCE:
 # trial's folder for every stage and check.
 export L2PF_BUILD_DIR := $(abspath $(BUILD))
 MODE_SDC := flow/constraints/$(DESIGN)_func.sdc flow/constraints/$(DESIGN)_shift.sdc
-CTS_INPUTS := $(STAMPS)/place flow/settings.tcl flow/cts.tcl flow/cts_repair.tcl $(MODE_SDC)
+CTS_INPUTS := $(STAMPS)/place flow/settings.tcl flow/cts.tcl flow/scan_restitch.tcl flow/cts_repair.tcl $(MODE_SDC)
 ROUTE_INPUTS := $(STAMPS)/cts flow/settings.tcl flow/route.tcl $(MODE_SDC)
 ECO_INPUTS := $(STAMPS)/route flow/settings.tcl flow/eco.tcl flow/eco_apply.tcl $(MODE_SDC)
 FINISH_INPUTS := $(STAMPS)/eco flow/settings.tcl flow/finish.tcl scripts/stream_gds.py
@@ -157,6 +157,7 @@ cts: $(STAMPS)/cts
 $(STAMPS)/cts: $(STAMPS)/place FORCE
 	$(call run_stage,$@,$(CTS_INPUTS),$(BUILD)/4_cts.odb,\
 	  $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log; \
+	  $(OPENROAD) flow/scan_restitch.tcl 2>&1 | tee $(LOGS)/4_2_scan_restitch.log; \
 	  $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/4_cts_repair.log)
 
 route: $(STAMPS)/route

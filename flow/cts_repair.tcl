@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $build_dir/4_2_skew.odb
+read_db $build_dir/4_2_restitch.odb
 read_corner_libraries
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -21,10 +21,11 @@ write_db $build_dir/4_3_setup.odb
 
 # SCAN HOPS
 # A scan flop's SI is wired straight to the previous flop's output, so a hop into a group that the
-# tree or the useful skew delayed fails hold by up to about 60 ps. The hold repair stalls on these
-# hops, so each failing SI gets BUFx2 cells in front of it, first as many as its slack asks at
-# about 15 ps each, then one a round until the hops pass with the hold margin. scan_en is left free
-# so that the shift mode's paths are timed.
+# tree or the useful skew delayed fails hold. The chains were reordered by clock arrival before
+# this session, and the hops still failing are mostly the steps between clock nets. The hold
+# repair stalls on these hops, so each failing SI gets BUFx2 cells in front of it, first as many
+# as its slack asks at about 15 ps each, then one a round until the hops pass with the hold
+# margin. scan_en is left free so that the shift mode's paths are timed.
 unset_case_analysis [get_ports scan_en]
 set hop_buffers 0
 for { set round 1 } { $round <= $hop_rounds } { incr round } {
