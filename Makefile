@@ -229,8 +229,8 @@ reset-sim-case:
 # make signoff rebuilds everything up to the views, then runs every check below. A failing check
 # does not stop the others; the target fails at the end if any failed.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-SIGNOFF_CHECKS := signoff-run cell-report-synth cell-report-place cell-report-final cell-report-routed \
-  check-floorplan-final clock-report scan-sim-final reset-sim
+SIGNOFF_CHECKS := signoff-run ir-bumps cell-report-synth cell-report-place cell-report-final \
+  cell-report-routed check-floorplan-final clock-report scan-sim-final reset-sim
 
 .PHONY: signoff signoff-checks $(SIGNOFF_CHECKS) clock-report-case
 
@@ -288,17 +288,25 @@ clock-report-case:
 	fi
 	grep '^FAIL' $(LOGS)/check_clock_open_sink.log
 
-# Static IR drop with point feeds instead of whole M9 pins, for the integration notes. These are
-# measurements: both configurations exceed the 2.5% that the block meets with its pins fed.
-.PHONY: ir-feeds
+# STATIC IR DROP AT BUMPS
+# The top feeds the M9 pins at bumps 50 um apart for each rail (signoff/l2pf-bumps.toml), so this
+# check holds the grid to the specification's drop with that feed, not with whole pins.
+IR_BUMPS_OUT ?= build/signoff/$(DESIGN)_bumps
+.PHONY: ir-bumps ir-feeds
+ir-bumps:
+	@mkdir -p $(LOGS)
+	signoff run signoff/$(DESIGN)-bumps.toml -D build=$(BUILD) --only power,ir -j $(NUM_THREADS) \
+	  --out $(IR_BUMPS_OUT) 2>&1 | tee $(LOGS)/ir_bumps.log
+	grep -E '^PASS +ir ' $(LOGS)/ir_bumps.log
+
+# Every M9 pin fed at points 50 um apart, a comparison for the integration notes. It is a
+# measurement, so only a missing drop line fails it.
 ir-feeds:
 	@mkdir -p $(LOGS)
-	for feed in bumps rows; do \
-	  signoff run signoff/$(DESIGN)-$$feed.toml -D build=$(BUILD) --only power,ir -j $(NUM_THREADS) \
-	    --out build/signoff/ir_$$feed > $(LOGS)/ir_$$feed.log 2>&1 || true; \
-	  grep -q 'drop/VDD' $(LOGS)/ir_$$feed.log; \
-	  echo "$$feed:"; grep -E 'drop/(VDD|VSS)|points of power.sources' $(LOGS)/ir_$$feed.log; \
-	done
+	signoff run signoff/$(DESIGN)-rows.toml -D build=$(BUILD) --only power,ir -j $(NUM_THREADS) \
+	  --out build/signoff/ir_rows > $(LOGS)/ir_rows.log 2>&1 || true
+	grep -E 'drop/(VDD|VSS)|points of power.sources' $(LOGS)/ir_rows.log
+	test $$(grep -cE 'drop/(VDD|VSS)' $(LOGS)/ir_rows.log) -eq 2
 
 # The routed picture in doc/, drawn from the streamed GDS (M3 to M9).
 .PHONY: picture-routed
