@@ -295,7 +295,7 @@ IR_BUMPS_OUT ?= build/signoff/$(DESIGN)_bumps
 .PHONY: ir-bumps ir-feeds
 ir-bumps:
 	@mkdir -p $(LOGS)
-	signoff run signoff/$(DESIGN)-bumps.toml -D build=$(BUILD) --only power,ir -j $(NUM_THREADS) \
+	signoff run signoff/$(DESIGN)-bumps.toml -D build=$(BUILD) --only power,ir -v -j $(NUM_THREADS) \
 	  --out $(IR_BUMPS_OUT) 2>&1 | tee $(LOGS)/ir_bumps.log
 	grep -E '^PASS +ir ' $(LOGS)/ir_bumps.log
 
@@ -303,7 +303,7 @@ ir-bumps:
 # measurement, so only a missing drop line fails it.
 ir-feeds:
 	@mkdir -p $(LOGS)
-	signoff run signoff/$(DESIGN)-rows.toml -D build=$(BUILD) --only power,ir -j $(NUM_THREADS) \
+	signoff run signoff/$(DESIGN)-rows.toml -D build=$(BUILD) --only power,ir -v -j $(NUM_THREADS) \
 	  --out build/signoff/ir_rows > $(LOGS)/ir_rows.log 2>&1 || true
 	grep -E 'drop/(VDD|VSS)|points of power.sources' $(LOGS)/ir_rows.log
 	test $$(grep -cE 'drop/(VDD|VSS)' $(LOGS)/ir_rows.log) -eq 2
