@@ -314,6 +314,11 @@ clock-gate-report-case:
 	grep -q '^FAIL: .* setup slack -' $(LOGS)/check_clock_gate_faults.log
 	grep '^FAIL' $(LOGS)/check_clock_gate_faults.log
 
+# The feed points of both IR configurations follow the M9 pins of the committed abstract.
+.PHONY: power-feeds
+power-feeds:
+	$(PYTHON) scripts/power_feeds.py --lef views/$(DESIGN).lef
+
 # STATIC IR DROP AT BUMPS
 # The top feeds the M9 pins at bumps 50 um apart for each rail (signoff/l2pf-bumps.toml), so this
 # check holds the grid to the specification's drop with that feed, not with whole pins.

@@ -141,23 +141,61 @@ neither the flow nor the abstract provides yet.
 Power
 -----
 
-The block's supply pins are its M9 straps (VDD and VSS). Signals use M1 to M7. The static IR
-drop inside the block is held to 2.5% of the supply per rail, with 3 mW per macro, which is
-the block's share of the drop.
+The block's supply pins are its M9 straps. M9 is the top layer of the kit, so the top cannot
+strap over them and feeds them at bumps. Signals use M1 to M7, and M8 and M9 carry only the
+grid. The static IR drop inside the block is held to 2.5% of the supply per rail, with 3 mW per
+macro, which is the block's share of the drop.
 
-The 2.5% holds when each M9 pin is fed along its whole length (0.92% on VDD and 0.99% on VSS
-in the routed sign-off run). Point feeds give much more, because M9 is thin and the macros draw
-most of the current (154 of 167 mW on the workload). The worst points are at the state banks in
-the two east columns:
+Pins
+~~~~
+
+Each rail has one M9 pin every 6.0 um, 2.0 um wide, running the height of the core (y = 2.151 to
+201.159 um in block coordinates). The two rails alternate 3.0 um apart:
+
+======  ================================  ================  ======
+rail    pin centres (x, um)               first and last    pins
+======  ================================  ================  ======
+VSS     4.16 + 6.0 k, k = 0 to 20         4.16, 124.16      21
+VDD     7.16 + 6.0 k, k = 0 to 19         7.16, 121.16      20
+======  ================================  ================  ======
+
+Under the pins, M8 straps of the same size run east to west every 6.0 um for each rail, so any
+point of the M9 pins is joined to the lower grid within a few micrometres.
+
+What the top connects
+~~~~~~~~~~~~~~~~~~~~~
+
+- One bump array for each rail, at most 50 um apart in both directions. The VSS array is offset
+  from the VDD array by half a pitch in both directions.
+- Each bump lands on a pad at least 16 um across that joins, through V9, every M9 pin of its
+  rail whose centre lies under it. A 16 um pad covers two or three pins of each rail at the 6.0
+  um pin pitch, wherever it falls.
+- The V9 cuts of a pad go only on its own rail's pins. The pins of the two rails are 1.0 um
+  apart, and a pad lies over pins of both.
+
+We modelled the pad as 16 um across. With the two arrays offset, the nearest bumps of the two
+rails are 35 um apart, so 16 um is a modest pad for this pitch, and a larger one only lowers the
+drop. A point feed, one source on the nearest pin for each bump, is given for comparison and
+misses the limit.
+
+IR drop
+~~~~~~~
+
+The sign-off ``ir`` check gave the drops below at the power of the sign-off run (167.4 mW at TT
+on the workload, 154 mW of it the macros with 3 mW added to each). They were measured on the
+routed database of the sign-off run with its M8 and M9 replaced by this grid, since the flow has
+not yet been run with it (``runs/grid-1.rst``). The VDD bumps stood at (25 + 50 i, 25 + 50 j) um
+and the VSS bumps at (50 i, 50 j) um in block coordinates, and the second line swaps the two.
 
 =============================================================  ==========  ==========
 feed                                                           VDD drop    VSS drop
 =============================================================  ==========  ==========
-each M9 pin over its length                                    0.92%       0.99%
-every M9 pin at points 50 um apart along it                    2.85%       3.55%
-bumps 50 um apart for each rail, the rails 25 um apart         6.64%       6.70%
+16 um pads 50 um apart for each rail (``make ir-bumps``)       1.50%       1.47%
+the same with the two arrays swapped                           1.77%       1.18%
+every M9 pin fed at points 50 um apart (``make ir-feeds``)     1.52%       1.20%
+one point for each bump, on the nearest pin                    2.67%       3.04%
 =============================================================  ==========  ==========
 
-The top must therefore join every M9 pin along its length, for example with a strap of its own
-over each pin, and not at bump points alone. The last two lines come from ``make ir-feeds``
-on the routed database of the sign-off run.
+The worst points lie at the link and state banks in the two east macro columns, which draw most
+of the current. The macro power is the Liberty figure plus 3 mW, so these drops are estimates.
+``make ir-bumps`` runs the first line and fails above 2.5%.
