@@ -290,7 +290,7 @@ clock-gate-report:
 	done
 
 scan-sim-final:
-	$(PYTHON) scripts/scan_shift_sim.py --db $(BUILD)/6_final.odb --chains $(BUILD)/reports/3_2_scan_chains.rpt \
+	$(PYTHON) scripts/scan_shift_sim.py --db $(BUILD)/6_final.odb --chains $(BUILD)/reports/4_2_scan_chains.rpt \
 	  --work $(BUILD)/scan_sim_final 2>&1 | tee $(LOGS)/scan_sim_final.log
 
 # The clock report must fail on a copy of the final database with one register's clock pin open.
