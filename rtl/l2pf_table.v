@@ -194,9 +194,6 @@ module l2pf_table (
   reg  [5:0]  m_set_minus;
   reg  [5:0]  m_set_plus2;
   reg  [5:0]  m_set_minus2;
-  reg  [2:0]  m_set_equal;       // set of S, T, U equals the set in M
-  reg  [2:0]  m_region_equal;    // region of S, T, U equals the region in M
-  reg  [7:0]  m_valid_ways;      // valid bits of the set in M
 
   reg         s_valid;
   reg  [1:0]  s_kind;
@@ -292,6 +289,7 @@ module l2pf_table (
   wire [39:0] m_region = m_addr[45:6];
   wire        m_lookup = m_valid && !m_drop;
 
+  wire [7:0] m_valid_ways = stream_valid[{m_set, 3'b000} +: 8];
   wire [6:0] m_plru = stream_plru[m_set * 7 +: 7];
 
   wire [7:0] tag_equal;
@@ -306,12 +304,12 @@ module l2pf_table (
   // M STAGE: TAG BYPASS
   // Tags are written at the end of T and a read on that edge returns the old word,
   // so the allocations of the events in S, T and U override the macro, newest first.
-  wire [7:0] bypass_s = {8{s_valid && s_kind[1] && m_set_equal[0]}} & s_way;
-  wire [7:0] bypass_t = {8{t_valid && t_kind[1] && m_set_equal[1]}} & t_way;
-  wire [7:0] bypass_u = {8{u_valid && u_kind[1] && m_set_equal[2]}} & way_onehot(u_id[2:0]);
-  wire       same_s = m_region_equal[0];
-  wire       same_t = m_region_equal[1];
-  wire       same_u = m_region_equal[2];
+  wire [7:0] bypass_s = {8{s_valid && s_kind[1] && (s_addr[11:6] == m_set)}} & s_way;
+  wire [7:0] bypass_t = {8{t_valid && t_kind[1] && (t_addr[11:6] == m_set)}} & t_way;
+  wire [7:0] bypass_u = {8{u_valid && u_kind[1] && (u_addr[11:6] == m_set)}} & way_onehot(u_id[2:0]);
+  wire       same_s = (s_addr[45:6] == m_region);
+  wire       same_t = (t_addr[45:6] == m_region);
+  wire       same_u = (u_addr[45:6] == m_region);
   wire [7:0] bypass_any = bypass_s | bypass_t | bypass_u;
   wire [7:0] bypass_match = (bypass_s & {8{same_s}})
                           | (~bypass_s & bypass_t & {8{same_t}})
@@ -414,48 +412,6 @@ module l2pf_table (
       end
     end
   endgenerate
-
-  // M STAGE: COMPARES FOR THE NEXT LOOKUP
-  // The hit decides the hold, and the hold picks the read set of the 12 tag and link banks.
-  // So the set and region compares with S, T and U and the valid bits of the set are made a
-  // cycle ahead for the event that enters M, and the hit starts from flops and the tag banks.
-  wire [39:0] head_region = head_addr[45:6];
-  wire [7:0]  head_valid_ways = stream_valid[{head_set, 3'b000} +: 8];
-
-  wire [2:0] head_set_equal;
-  wire [2:0] head_region_equal;
-  assign head_set_equal[0] = (m_set == head_set);
-  assign head_set_equal[1] = (s_addr[11:6] == head_set);
-  assign head_set_equal[2] = (t_addr[11:6] == head_set);
-  assign head_region_equal[0] = (m_region == head_region);
-  assign head_region_equal[1] = (s_addr[45:6] == head_region);
-  assign head_region_equal[2] = (t_addr[45:6] == head_region);
-
-  // A held event stays in M while S empties and the others move on one stage.
-  always @(posedge clk) begin
-    if (hold) begin
-      m_set_equal <= {m_set_equal[1:0], 1'b1};
-      m_region_equal <= {m_region_equal[1:0], 1'b1};
-    end else begin
-      m_set_equal <= head_set_equal;
-      m_region_equal <= head_region_equal;
-    end
-  end
-
-  // The valid bits of the next set as this cycle's update leaves them
-  always @(posedge clk) begin
-    if (reset || flush_clear) begin
-      m_valid_ways <= 8'd0;
-    end else if (hold) begin
-      m_valid_ways <= m_valid_ways;
-    end else if (m_commit && head_set_equal[0]) begin
-      m_valid_ways <= head_valid_ways | m_allocated;
-    end else if (m_commit && m_migrate && (m_old_set == head_set)) begin
-      m_valid_ways <= head_valid_ways & ~m_old_ways;
-    end else begin
-      m_valid_ways <= head_valid_ways;
-    end
-  end
 
   // M TO S
   always @(posedge clk) begin
