@@ -128,9 +128,14 @@ Not done
   and 25) to the 256 link entries' flops. It was already the second family of the signed-off
   run and needs its own fix (a registered set decode, or its logic kept beside the link flops).
 - The ECO stage on this database chose 36 LVT to SLVT swaps (against 8 on the signed-off run)
-  and its own session read +6.33 ps with its 5 ps margin. ``make finish`` and the timing group
-  of sign-off (``--only timing --out build/signoff/setup_trial``) were still running when this
-  record was written, so the port budgets and the figures after the ECO are not checked here.
+  and read +6.33 ps at SS in its own session. ``flow/eco_apply.tcl`` then stopped, as it must, on
+  the hold miss that the route had left::
+
+      Error: eco_apply.tcl, 107 eco: hold at the fast corner is -0.3 ps after the swaps
+
+  So ``make finish`` did not run, and the timing group of sign-off (``--only timing --out
+  build/signoff/setup_trial``) failed at once for want of ``6_final.odb``. The port budgets are
+  not checked on this run.
 - The synthesis of this run first wrote over ``build/l2pf/1_synth.v`` (``flow/synth.tcl`` writes
   there unless ``L2PF_SYNTH_DIR`` is set, whatever ``BUILD`` says), so that build folder's
   netlist no longer matches its routed database.
