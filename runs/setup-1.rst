@@ -127,6 +127,10 @@ Not done
   ``t_link_up`` and the link write set and fan out through a 64-way set decode (fan-out 42
   and 25) to the 256 link entries' flops. It was already the second family of the signed-off
   run and needs its own fix (a registered set decode, or its logic kept beside the link flops).
+  We have not separated how much of its loss of about 33 ps comes from the RTL change and how
+  much from the new placement and tree, whose useful skew now clocks these flops early.
+- One route only: the run was not repeated, and the placement options (head and read-set drivers
+  between the columns) were not tried.
 - The ECO stage on this database chose 36 LVT to SLVT swaps (against 8 on the signed-off run)
   and read +6.33 ps at SS in its own session. ``flow/eco_apply.tcl`` then stopped, as it must, on
   the hold miss that the route had left::
