@@ -84,8 +84,6 @@ Bench 1000 events per 1000 cycles and 8 cycles from training to request. Mutants
 Layout
 ------
 
-``make route BUILD=build/setup_rtl NUM_THREADS=4`` on a shared machine (load 10 to 33).
-
 ``make route BUILD=build/setup_rtl NUM_THREADS=4`` from synthesis, on a shared machine (load 10
 to 33), from 17:03 to 18:59. The tag read address is closed. The miss moved to the link flops
 written in T, which had +1.1 to +3.6 ps on the signed-off run and now fail.
@@ -143,3 +141,15 @@ Not done
 - The synthesis of this run first wrote over ``build/l2pf/1_synth.v`` (``flow/synth.tcl`` writes
   there unless ``L2PF_SYNTH_DIR`` is set, whatever ``BUILD`` says), so that build folder's
   netlist no longer matches its routed database.
+
+Outcome
+-------
+
+The change was merged with the slot and filter enable changes, the restitched scan chains and
+the new grid, and a clean clone of that commit was run at 12 threads. After the tree and its
+repair it read -35.3 ps at SS with 1,109 failing endpoints, again on the link flops (worst
+``g_link_set[11].plru[1]``), where the enable changes alone had read +10.4 ps at the same stage
+(``enable-1.rst``). We stopped that run and reverted the RTL change (commit 59e416d), so the
+tag read address is again left to the ECO. A fix of the link update has to come first, for
+example its set read made in S with a bypass from the write in T, and then the early compares
+can be tried again.
