@@ -262,11 +262,23 @@ entry can stay valid long after the stream ends when later traffic uses other se
 waiting for eviction alone could leave every slot idle while live streams get no
 prefetches.
 
+Each slot's registers sit behind a clock gate. The gate's enable must not wait for the exact
+slot choice, which needs every slot's id compare and arrives too late for a gate that the tree
+clocks ahead of its registers (runs/clock-gates-1.rst). The allocation term of the enable
+therefore names the slot that an allocation would take if no slot held the stream, the lowest
+slot that is not valid, else the lowest unreferenced one, from the slots' own flops. A slot
+freed by the victim id opens its gate through its own victim match. The exact choice still
+selects the data, and a register loads only on its own update, so an extra open edge changes
+nothing. The referenced bits are clocked freely. The filter's gates open on any candidate while
+the write pointer is in their group of four, ahead of the duplicate compare.
+
 Floorplan
 ---------
 
 The core is near 1.6:1 in height to width at 52% utilization, counting cells, taps and macros.
-``flow/floorplan.tcl`` computes the outline from the synthesized cell area times a growth
+The outline was frozen at RTL freeze and the limits hold the die to at most 26,200 um2.
+``flow/floorplan.tcl`` sets the core to the frozen 124.308 by 198.990 um and prints beside it
+the outline that it computes from the synthesized cell area times a growth
 factor, plus the 20 macros (234.08 um2 each) and the taps, and never goes below the width
 that the macro columns need (117.44 um: the west band, four columns of 8.36 um and two
 channels of 24 um).
@@ -290,7 +302,10 @@ measured a growth of 1.22 and 50.7% (runs/route-2.rst).
   and output next to the request pins.
 - Power: M1 and M2 follow-pin rails, M5 and M6 straps that also tie the macros' M4 pins, sparse
   vertical M7 straps that join M6 to M8, and an M8 and M9 mesh whose M9 straps are the supply
-  pins. Signals use M2 to M7, with M1 for cell pins.
+  pins. M8 and M9 carry no signals, so their straps take the deck's largest width, 2.0 um, at
+  the wide-metal spacing of 1.0 um, one pair every 6.0 um. The top feeds the M9 pins at bumps
+  50 um apart for each rail, and most of the drop then lies along M9 between the bumps
+  (runs/grid-1.rst). Signals use M2 to M7, with M1 for cell pins.
 - Clocks: ``clk`` enters mid-west and ``reg_clk`` north. The macros are taken off the tree
   before clock tree synthesis and hung on the register tree after it.
 
@@ -323,6 +338,11 @@ domain's reset acts three to four edges after its pin falls and ends three to fo
 it rises. The pin gating is held until then.
 
 Full scan has 16 chains: 0 to 14 in the clk domain, balanced, and 15 in the reg_clk domain.
+They are stitched by location on the global placement, so that CI can simulate them, and
+stitched again once the clock tree is built. The useful skew spreads the clk arrivals over
+about 200 ps at SS, and a hop into a later clock needs hold buffers. The second stitch gives
+each chain whole clock nets and orders it by wire length plus the hold buffers that each step
+between clock nets is expected to need (runs/scan-restitch-1.rst).
 Clock gates are LVT ICG cells behind ``l2pf_clock_gate`` with the test enable on ``scan_en``.
 There is one per slot, per group of four filter entries, per group of settings and per
 counter but EVENTS. The intake entries and the EVENTS counter are clocked freely. Both load
