@@ -40,9 +40,10 @@ synchroniser pairs at its head and chain 15 on reg_clk, and then:
 * removes the 11 placement buffers left without loads on the old hops, and runs design repair,
   which buffered the four long port hops (9 buffers).
 
-A first version without the last two steps left hops of up to 262 um on a QN. The tree stage's
-setup repair then started from -71.8 ps instead of -51.7 ps, and the tree's electrical report
-listed slews up to 633 ps at SI pins and scan_out buffers.
+A first version without the length weights, the hop buffers and the design repair left hops of
+up to 262 um on a QN. The tree stage's setup repair then started from -71.8 ps instead of
+-51.7 ps, and the tree's electrical report listed slews up to 633 ps at SI pins and scan_out
+buffers.
 
 The chain report keeps the columns of ``3_2_scan_chains.rpt`` and goes to
 ``reports/4_2_scan_chains.rpt``. Every chain keeps its length, so the lengths and inversions of
@@ -117,5 +118,8 @@ Not covered
 * The hop cost's fit comes from the signed-off run's tree. On another netlist or tree the
   expected buffer counts are only an estimate, and the hop loop and hold repair still close
   what the reorder leaves.
-* The hold repair at the tree put 257 buffers on non-scan endpoints against 163 before, with 446
-  and 443 endpoints found. We did not look into the difference.
+* The hold repair at the tree reported 257 buffers against 163 before, with 446 and 443
+  endpoints found. We did not look into the difference.
+* The databases hold more ``hold*`` cells than the repair logs report: 371 after the tree where
+  the log says 257, and 505 at GR before the change where the logs add up to 272. The table
+  gives both counts as found and leaves the difference open.
