@@ -94,6 +94,24 @@ GR: least SI hold FF, scan_en free          +4.26            +13.30
 cells resized by the setup repairs          369 + 1,087      626 + 756
 ==========================================  ===============  ===============
 
+Routed, with the route stage's extraction (``5_route_slack.rpt``, ``5_2_eco_slack.rpt``):
+
+==========================================  ===============  ===============
+figure                                      before           after
+==========================================  ===============  ===============
+detailed route: violations                  0                0
+wire length (um) / vias                     402,440 /        402,692 /
+                                            642,273          629,439
+func setup SS before the ECO (TNS ps)       -4.14 (-15.29)   -13.16 (-240.13)
+ECO Vt swaps                                8                10
+func setup SS after the ECO                 +5.04            +5.99
+func hold SS / FF after the ECO             +12.06 / +2.26   +8.49 / +10.02
+==========================================  ===============  ===============
+
+``make scan-sim-final`` on the new ``6_final.odb`` passed::
+
+    scan_shift_sim: 16 passed, 0 failed
+
 The scan shift simulation of the tree database, with the new chain report
 (``scan_shift_sim.py --db 4_cts.odb --chains reports/4_2_scan_chains.rpt``), passed all 16
 chains::
@@ -103,9 +121,12 @@ chains::
 Not covered
 -----------
 
-* Detailed routing, the ECO, the finish, ``make scan-sim-final`` and the sign-off run of the
-  timing, clocks and crossings checks had not ended when this record was written, so it gives no
-  routed or signed-off figure.
+* The sign-off run of the timing, clocks and crossings checks (``build/signoff/scan_trial``) had
+  not ended when this record was written, so it gives no signed-off figure, and the shift mode
+  was not timed on the routed database.
+* Setup at SS after detailed routing read -13.16 ps against -4.14 ps before, although global
+  route after its repair read -1.36 ps against -3.01 ps. The ECO closed it with 10 swaps. We did
+  not look for the paths that lost the 12 ps between global and detailed routing.
 * ``make scan-sim-final`` reads the scan stage's chain report. Its lengths and inversions still
   hold, but the report of the chains as built is now ``reports/4_2_scan_chains.rpt``.
 
