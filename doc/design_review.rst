@@ -192,3 +192,54 @@ first matching event once its lead has fallen to 0, so it never stays behind dem
        slot replaces the lowest unreferenced slot; when all are referenced, all bits are cleared.
      - bench run ``hazards`` (more confirmed streams than slots)
      - bench passes
+
+Findings after the first sign-off
+---------------------------------
+
+These cases came from reading the runs of the first signed-off build as a block owner would
+before hand-off. Each changed the design, and each has a run or check of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - DR-19
+     - M9 is the kit's top layer, so no top can strap over the block's M9 pins and it feeds
+       them at bumps. With bumps 50 um apart for each rail the drop was 6.64% on VDD and 6.70%
+       on VSS, most of it along the 1.6 um M9 pins between bumps.
+     - high
+     - M8 and M9 straps at the deck's largest width, 2.0 um, one pair every 6.0 um. A bump is
+       modelled as a 16 um pad that joins every pin of its rail under it.
+     - ``make ir-bumps`` in ``make signoff`` (runs/grid-1.rst)
+     - see README
+   * - DR-20
+     - The allocation term of a slot's gate enable waited for every slot's id compare, and
+       the gate is clocked more than 100 ps ahead of its registers. Eight of the 18 slot gates
+       had under 5% of the period at SS, the worst 25.4 ps.
+     - medium
+     - The gate opens for the slot that an allocation would take from the slots' own valid and
+       referenced flops; the exact choice still selects the data.
+     - ``make clock-gate-report`` in ``make signoff``; bench runs (runs/enable-1.rst)
+     - see README
+   * - DR-21
+     - A filter group's gate enable ran through the 46-bit compare over 32 entries; group 7
+       had 58.1 ps at SS, and 21.8 ps on another tree.
+     - medium
+     - The gate opens on any candidate while the write pointer is in its group.
+     - ``make clock-gate-report``; bench runs
+     - see README
+   * - DR-22
+     - Chains stitched by location before the tree hop between flops whose clocks the useful
+       skew spreads over about 200 ps, and hold repair put 2,902 buffers on scan hops.
+     - low
+     - The chains are stitched again after the tree by clock net and arrival, with the same
+       lengths, heads and domains.
+     - ``make scan-sim-final`` in ``make signoff``; hold in shift mode by sign-off
+       (runs/scan-restitch-1.rst)
+     - see README
