@@ -22,3 +22,10 @@ signoff-3b,2026-12-20,802d0e4 (ECO in two sessions),make signoff,+5.04,0,+2.3 (F
 signoff-3c,2026-12-20,802d0e4 (flow 73eb71a; clean clone),make signoff,+5.08 (-5.50 before the ECO),0,+3.2 (FF),0,0,57641,7738.8 (cells),50.7,SIGNOFF PASS; the clone's folder changed wire names in the netlist and so the routing; records runs/signoff-3.rst
 signoff-3d,2026-12-20,802d0e4 (flow 36859fc; clean clone),make signoff,+5.04 (-4.14 before the ECO),0,+2.3 (FF),0,0,57645,7739.4 (cells),50.7,SIGNOFF PASS and every own check passed; synthesis independent of the checkout folder; the README's figures; records runs/signoff-3.rst
 ir-feeds-1,2026-12-20,802d0e4 (flow 36859fc),power and ir with point feeds,,,,,,57645,,50.7,every M9 pin fed at points 50 um apart: VDD 2.85% VSS 3.55%; bumps 50 um apart per rail: 6.64% and 6.70% (0.92% and 0.99% with the pins fed along their length); integration notes ask the top to join each pin along its length; records runs/ir-feeds-1.rst
+clock-gates-1,2026-12-20,802d0e4 (database of signoff-3d),clock-gate report at SS and FF,,,,,,57645,,50.7,31 gates; worst gating setup 25.4 ps at SS (slot 13) and 8 slot enables plus filter group 7 under 5% of the period; hold 161.4 ps SS and 88.2 ps FF; records runs/clock-gates-1.rst
+grid-1,2026-12-20,802d0e4 (database of signoff-3d with M8 and M9 replaced),power and ir with bumps,,,,,,57645,,50.7,M8 and M9 2.0 um every 6.0 um: 16 um bumps 50 um apart 1.50% VDD and 1.47% VSS (2.14% and 3.64% on the old grid); one point a bump 2.67% and 3.04%; grid and drc groups pass on the copy; records runs/grid-1.rst
+enable-1,2026-12-20,6b53012 (slot enables from slot flops),clock tree,+10.4,,+7.1 (FF),,,,,,bench 16 of 16; mutants 28/30 and 18/20; worst slot gating setup +6.5 -> +139.7 ps at the tree; filter gates left thin (21.8 ps); records runs/enable-1.rst
+setup-1,2026-12-20,615605c (early lookup compares),detailed route (ECO stopped),-30.19 (extracted; before the ECO),-0.814,-0.33 (FF),0,0,57819,,,tag read address +60.9 ps; link update in T now misses; ECO stopped on the hold miss; change reverted in 59e416d; records runs/setup-1.rst
+scan-restitch-1,2026-12-20,802d0e4 (flow bd190c7),finish (shift hold not routed),-13.16 (extracted; +5.99 after 10 ECO swaps),-0.240,+10.02 (FF),0,0,,,,chains restitched after the tree: scan-hop buffers 2902 -> 383; SI pins under the hold margin 1638 -> 237; chain wire +16%; scan shift simulation 16/16; records runs/scan-restitch-1.rst
+merged-1,2026-12-20,2b1f93a (all changes with the early compares),clock tree (stopped),-35.3,,,,,,,,clean clone at 12 threads; 1109 endpoints failing on the link flops after the tree repair; early compares reverted; records runs/setup-1.rst
+views-1,2026-12-20,802d0e4 (database of signoff-3d),timing-model check at SS and FF,,,,,,,,,models written without any input driver; 306 (SS) and 284 (FF) differences over 5 ps all from four listed causes; release-bar sign-off on the old views SIGNOFF PASS at -j 4; records runs/views-1.rst
