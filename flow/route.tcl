@@ -45,6 +45,26 @@ check_placement -verbose -report_file_name $report_dir/5_route_check.rpt
 estimate_parasitics -global_routing
 report_corner_slack $report_dir/5_route_slack_repaired.rpt
 puts [exec cat $report_dir/5_route_slack_repaired.rpt]
+
+# SECOND REPAIR
+# Legalizing the repair's cells and rerouting their nets can undo much of the repair: one run
+# went from -7.4 to -41.6 ps on the link update. Setup and hold are repaired once more on the
+# rerouted nets, and the few cells that this moves are legalized again.
+stamp "second repair"
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $route_repair_tns \
+  -max_passes $route_repair_passes -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_second.rpt
+check_placement -verbose -report_file_name $report_dir/5_route_check_second.rpt
+estimate_parasitics -global_routing
+report_corner_slack $report_dir/5_route_slack_second.rpt
+puts [exec cat $report_dir/5_route_slack_second.rpt]
 write_db $build_dir/5_1_global_route.odb
 
 # DETAILED ROUTE
