@@ -1,8 +1,9 @@
+# Written by scripts/power_feeds.py from the M9 pins of views/l2pf.lef.
 include = "signoff/l2pf.toml"
 
-# Bumps 50 um apart for each rail, the VSS array offset by 25 um in both directions from the VDD
-# array. Each bump is a 16 um square pad that joins every M9 strap of its rail whose centre lies
-# under it, so each strap under a pad is fed at points 2 um apart (one strap width) over the pad.
+# Bumps 50 um apart for each rail, the VSS array offset by half a pitch in both
+# directions. Each bump is a 16 um square pad that joins every M9 pin of its rail
+# whose centre lies under it, fed at points one pin width apart over the pad.
 [power]
 sources.VDD = [
   # bump at (25, 25)

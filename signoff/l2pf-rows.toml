@@ -1,3 +1,4 @@
+# Written by scripts/power_feeds.py from the M9 pins of views/l2pf.lef.
 include = "signoff/l2pf.toml"
 
 # Every M9 pin fed at points 50 um apart along it, for comparison with the bump feed.
