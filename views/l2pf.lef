@@ -1734,18 +1734,27 @@ MACRO l2pf
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT  122.16 2.151 123.76 201.159 ;
-        RECT  111.36 2.151 112.96 201.159 ;
-        RECT  100.56 2.151 102.16 201.159 ;
-        RECT  89.76 2.151 91.36 201.159 ;
-        RECT  78.96 2.151 80.56 201.159 ;
-        RECT  68.16 2.151 69.76 201.159 ;
-        RECT  57.36 2.151 58.96 201.159 ;
-        RECT  46.56 2.151 48.16 201.159 ;
-        RECT  35.76 2.151 37.36 201.159 ;
-        RECT  24.96 2.151 26.56 201.159 ;
-        RECT  14.16 2.151 15.76 201.159 ;
-        RECT  3.36 2.151 4.96 201.159 ;
+        RECT  123.16 2.151 125.16 201.159 ;
+        RECT  117.16 2.151 119.16 201.159 ;
+        RECT  111.16 2.151 113.16 201.159 ;
+        RECT  105.16 2.151 107.16 201.159 ;
+        RECT  99.16 2.151 101.16 201.159 ;
+        RECT  93.16 2.151 95.16 201.159 ;
+        RECT  87.16 2.151 89.16 201.159 ;
+        RECT  81.16 2.151 83.16 201.159 ;
+        RECT  75.16 2.151 77.16 201.159 ;
+        RECT  69.16 2.151 71.16 201.159 ;
+        RECT  63.16 2.151 65.16 201.159 ;
+        RECT  57.16 2.151 59.16 201.159 ;
+        RECT  51.16 2.151 53.16 201.159 ;
+        RECT  45.16 2.151 47.16 201.159 ;
+        RECT  39.16 2.151 41.16 201.159 ;
+        RECT  33.16 2.151 35.16 201.159 ;
+        RECT  27.16 2.151 29.16 201.159 ;
+        RECT  21.16 2.151 23.16 201.159 ;
+        RECT  15.16 2.151 17.16 201.159 ;
+        RECT  9.16 2.151 11.16 201.159 ;
+        RECT  3.16 2.151 5.16 201.159 ;
     END
   END VSS
   PIN VDD
@@ -1753,18 +1762,26 @@ MACRO l2pf
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  125.36 2.151 126.96 201.159 ;
-        RECT  114.56 2.151 116.16 201.159 ;
-        RECT  103.76 2.151 105.36 201.159 ;
-        RECT  92.96 2.151 94.56 201.159 ;
-        RECT  82.16 2.151 83.76 201.159 ;
-        RECT  71.36 2.151 72.96 201.159 ;
-        RECT  60.56 2.151 62.16 201.159 ;
-        RECT  49.76 2.151 51.36 201.159 ;
-        RECT  38.96 2.151 40.56 201.159 ;
-        RECT  28.16 2.151 29.76 201.159 ;
-        RECT  17.36 2.151 18.96 201.159 ;
-        RECT  6.56 2.151 8.16 201.159 ;
+        RECT  120.16 2.151 122.16 201.159 ;
+        RECT  114.16 2.151 116.16 201.159 ;
+        RECT  108.16 2.151 110.16 201.159 ;
+        RECT  102.16 2.151 104.16 201.159 ;
+        RECT  96.16 2.151 98.16 201.159 ;
+        RECT  90.16 2.151 92.16 201.159 ;
+        RECT  84.16 2.151 86.16 201.159 ;
+        RECT  78.16 2.151 80.16 201.159 ;
+        RECT  72.16 2.151 74.16 201.159 ;
+        RECT  66.16 2.151 68.16 201.159 ;
+        RECT  60.16 2.151 62.16 201.159 ;
+        RECT  54.16 2.151 56.16 201.159 ;
+        RECT  48.16 2.151 50.16 201.159 ;
+        RECT  42.16 2.151 44.16 201.159 ;
+        RECT  36.16 2.151 38.16 201.159 ;
+        RECT  30.16 2.151 32.16 201.159 ;
+        RECT  24.16 2.151 26.16 201.159 ;
+        RECT  18.16 2.151 20.16 201.159 ;
+        RECT  12.16 2.151 14.16 201.159 ;
+        RECT  6.16 2.151 8.16 201.159 ;
     END
   END VDD
   OBS
