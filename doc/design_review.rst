@@ -197,7 +197,8 @@ Findings after the first sign-off
 ---------------------------------
 
 These cases came from reading the runs of the first signed-off build as a block owner would
-before hand-off. Each changed the design, and each has a run or check of its own.
+before hand-off. Each led to a change of the design with a run or check of its own. The
+changes of DR-20 and DR-21 are not in the build that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -216,24 +217,26 @@ before hand-off. Each changed the design, and each has a run or check of its own
      - high
      - M8 and M9 straps at the deck's largest width, 2.0 um, one pair every 6.0 um. A bump is
        modelled as a 16 um pad that joins every pin of its rail under it.
-     - ``make ir-bumps`` in ``make signoff`` (runs/grid-1.rst)
-     - see README
+     - ``make ir-bumps`` in ``make signoff`` (runs/grid-1.rst, runs/signoff-4.rst)
+     - 1.50% and 1.47%, passes
    * - DR-20
      - The allocation term of a slot's gate enable waited for every slot's id compare, and
        the gate is clocked more than 100 ps ahead of its registers. Eight of the 18 slot gates
        had under 5% of the period at SS, the worst 25.4 ps.
      - medium
      - The gate opens for the slot that an allocation would take from the slots' own valid and
-       referenced flops; the exact choice still selects the data.
+       referenced flops; the exact choice still selects the data (6b53012). Taken out of the
+       release build for want of a routed run with it (runs/route-4.rst).
      - ``make clock-gate-report`` in ``make signoff``; bench runs (runs/enable-1.rst)
-     - see README
+     - open
    * - DR-21
      - A filter group's gate enable ran through the 46-bit compare over 32 entries; group 7
        had 58.1 ps at SS, and 21.8 ps on another tree.
      - medium
-     - The gate opens on any candidate while the write pointer is in its group.
+     - The gate opens on any candidate while the write pointer is in its group (8a1b1ee), taken
+       out with DR-20.
      - ``make clock-gate-report``; bench runs
-     - see README
+     - open
    * - DR-22
      - Chains stitched by location before the tree hop between flops whose clocks the useful
        skew spreads over about 200 ps, and hold repair put 2,902 buffers on scan hops.
@@ -242,4 +245,4 @@ before hand-off. Each changed the design, and each has a run or check of its own
        lengths, heads and domains.
      - ``make scan-sim-final`` in ``make signoff``; hold in shift mode by sign-off
        (runs/scan-restitch-1.rst)
-     - see README
+     - 383 buffers; chain heads fail port skew (pending)

@@ -262,16 +262,6 @@ entry can stay valid long after the stream ends when later traffic uses other se
 waiting for eviction alone could leave every slot idle while live streams get no
 prefetches.
 
-Each slot's registers sit behind a clock gate. The gate's enable must not wait for the exact
-slot choice, which needs every slot's id compare and arrives too late for a gate that the tree
-clocks ahead of its registers (runs/clock-gates-1.rst). The allocation term of the enable
-therefore names the slot that an allocation would take if no slot held the stream, the lowest
-slot that is not valid, else the lowest unreferenced one, from the slots' own flops. A slot
-freed by the victim id opens its gate through its own victim match. The exact choice still
-selects the data, and a register loads only on its own update, so an extra open edge changes
-nothing. The referenced bits are clocked freely. The filter's gates open on any candidate while
-the write pointer is in their group of four, ahead of the duplicate compare.
-
 Floorplan
 ---------
 
