@@ -29,3 +29,6 @@ setup-1,2026-12-20,615605c (early lookup compares),detailed route (ECO stopped),
 scan-restitch-1,2026-12-20,802d0e4 (flow bd190c7),finish (shift hold not routed),-13.16 (extracted; +5.99 after 10 ECO swaps),-0.240,+10.02 (FF),0,0,,,,chains restitched after the tree: scan-hop buffers 2902 -> 383; SI pins under the hold margin 1638 -> 237; chain wire +16%; scan shift simulation 16/16; records runs/scan-restitch-1.rst
 merged-1,2026-12-20,2b1f93a (all changes with the early compares),clock tree (stopped),-35.3,,,,,,,,clean clone at 12 threads; 1109 endpoints failing on the link flops after the tree repair; early compares reverted; records runs/setup-1.rst
 views-1,2026-12-20,802d0e4 (database of signoff-3d),timing-model check at SS and FF,,,,,,,,,models written without any input driver; 306 (SS) and 284 (FF) differences over 5 ps all from four listed causes; release-bar sign-off on the old views SIGNOFF PASS at -j 4; records runs/views-1.rst
+merged-2,2026-12-20,59e416d (enables; early compares reverted),detailed route and ECO,-21.35 (extracted; -20.30 after 150 swaps),-0.873,+9.26 (FF),0,0,,12383 (with macros),50,clean clone at 12 threads; first repair after global route -7.41 then -41.62 after its legalization; link update in T with SLVT cells; ir-bumps on it 1.51% and 1.47%; records runs/route-4.rst
+cand-b,2026-12-20,01dc218 (merged-2 with the second repair),detailed route (stopped),-11.86 (global route),-0.113,+15.00 (FF),,,,,,second repair after the legalization took global-route setup from -41.62 to -11.86; stopped in detailed routing to free the machine; records runs/route-4.rst
+signoff-4,2026-12-20,802d0e4 (flow 01dc218; views 514506b),make signoff,+9.41 (+1.70 before the ECO),0,+2.4 (TT),0,0,55084,7553.5 (cells),50.0,SIGNOFF FAIL on clocks (port skew 94.3 ps of 3 chain heads; clock slew 61.2 ps) and electrical (slew 320.6 ps on one net); 27 passed; ir-bumps 1.50% and 1.47%; scan-hop buffers 383; records runs/route-4.rst and runs/signoff-4.rst
