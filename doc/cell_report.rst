@@ -2,7 +2,7 @@ Cell list and Vt report
 =======================
 
 This report is written by ``scripts/cell_document.py`` (``make cell-document``) from the build of the
-run recorded in runs/signoff-3.rst. It counts the instances of ``l2pf`` in the synthesized,
+run recorded in runs/signoff-4.rst. It counts the instances of ``l2pf`` in the synthesized,
 placed and final netlists and in the routed database, checks every cell against the
 restricted cell list, and lists what each stage after synthesis added. Fill, decap, tap and
 endcap cells are left out of every count, and the 20 register file macros too.
@@ -17,10 +17,10 @@ snapshot                        instances  LVT             RVT         SLVT     
 ==============================  =========  ==============  ==========  =============  ========  ========
 synthesized netlist             50,620     44,658 (88.2%)  0 (0.0%)    5,962 (11.8%)  0         0
 placed netlist                  53,402     50,213 (94.0%)  155 (0.3%)  3,034 (5.7%)   0         4,378
-clock tree database             57,506     53,683 (93.4%)  539 (0.9%)  3,284 (5.7%)   0         4,378
-routed database before the ECO  57,645     52,779 (91.6%)  654 (1.1%)  4,212 (7.3%)   0         4,378
-final netlist                   57,645     52,771 (91.5%)  654 (1.1%)  4,220 (7.3%)   0         355,016
-routed database                 57,645     52,771 (91.5%)  654 (1.1%)  4,220 (7.3%)   0         355,016
+clock tree database             55,004     50,968 (92.7%)  525 (1.0%)  3,511 (6.4%)   0         4,378
+routed database before the ECO  55,084     50,242 (91.2%)  579 (1.1%)  4,263 (7.7%)   0         4,378
+final netlist                   55,084     50,241 (91.2%)  579 (1.1%)  4,264 (7.7%)   0         361,219
+routed database                 55,084     50,241 (91.2%)  579 (1.1%)  4,264 (7.7%)   0         361,219
 ==============================  =========  ==============  ==========  =============  ========  ========
 
 Cells added after synthesis
@@ -44,36 +44,32 @@ global placement, scan and placement  wire*           long-wire buffer of repair
 global placement, scan and placement  rebuffer*       buffer of repair_timing                                        10     LVT 9, SLVT 1               BUFx2_L 8, BUFx6f_SL 1, BUFx6f_L 1
 global placement, scan and placement  (same name)     resized or Vt-swapped, now                                     7,604  LVT 7345, RVT 15, SLVT 244  -
 global placement, scan and placement  (gone)          removed by the stage's repair                                  4,473  LVT 1138, SLVT 3335         -
-clock tree and its repair             hold_scan*      hold buffer on a scan hop (cts_repair.tcl)                     2,902  LVT 2902                    BUFx2_L 2902
 clock tree and its repair             clkbuf*         clock tree buffer (clock_tree_synthesis)                       435    LVT 435                     BUFx8_L 344, BUFx12_L 91
-clock tree and its repair             hold*           hold buffer (repair_timing -hold)                              384    RVT 384                     BUFx2_R 384
+clock tree and its repair             hold_scan*      hold buffer on a scan hop (cts_repair.tcl)                     383    LVT 383                     BUFx2_L 383
+clock tree and its repair             hold*           hold buffer (repair_timing -hold)                              371    RVT 371                     BUFx2_R 371
 clock tree and its repair             clkskew*        useful-skew buffer (cts.tcl)                                   313    LVT 313                     BUFx2_L 313
 clock tree and its repair             clkgate_delay*  gated-branch balance buffer (cts.tcl)                          53     LVT 53                      BUFx2_L 53
-clock tree and its repair             rebuffer*       buffer of repair_timing                                        11     LVT 9, SLVT 2               BUFx2_L 6, BUFx6f_L 2, BUFx6f_SL 1
-clock tree and its repair             other*          other name                                                     6      LVT 6                       BUFx12_L 6
-clock tree and its repair             (same name)     resized or Vt-swapped, now                                     313    LVT 27, SLVT 286            -
-routing and its repair                hold*           hold buffer (repair_timing -hold)                              121    RVT 121                     BUFx2_R 121
-routing and its repair                rebuffer*       buffer of repair_timing                                        12     LVT 8, SLVT 4               BUFx2_L 6, BUFx3_SL 2, BUFx6f_L 1
-routing and its repair                clone*          gate cloned by repair_timing                                   6      RVT 1, SLVT 5               BUFx4_SL 3, BUFx4f_SL 1, BUFx8_SL 1
-routing and its repair                (same name)     resized or Vt-swapped, now                                     1,003  LVT 13, SLVT 990            -
-ECO and finish                        (same name)     resized or Vt-swapped, now                                     8      SLVT 8                      -
+clock tree and its repair             other*          other name                                                     33     LVT 33                      BUFx2_L 27, BUFx12_L 6
+clock tree and its repair             rebuffer*       buffer of repair_timing                                        15     LVT 10, SLVT 5              BUFx2_L 7, BUFx6f_SL 2, BUFx6f_L 2
+clock tree and its repair             wire*           long-wire buffer of repair_design                              9      RVT 9                       BUFx16f_R 5, BUFx12f_R 4
+clock tree and its repair             clone*          gate cloned by repair_timing                                   1      SLVT 1                      BUFx2_SL 1
+clock tree and its repair             (same name)     resized or Vt-swapped, now                                     555    LVT 33, SLVT 522            -
+clock tree and its repair             (gone)          removed by the stage's repair                                  11     LVT 1, RVT 10               -
+routing and its repair                hold*           hold buffer (repair_timing -hold)                              53     RVT 53                      BUFx2_R 53
+routing and its repair                rebuffer*       buffer of repair_timing                                        19     LVT 12, SLVT 7              BUFx2_L 10, BUFx3_SL 4, BUFx6f_L 1
+routing and its repair                clone*          gate cloned by repair_timing                                   8      RVT 2, SLVT 6               BUFx4_SL 3, BUFx4f_SL 1, BUFx16f_R 1
+routing and its repair                (same name)     resized or Vt-swapped, now                                     827    LVT 21, SLVT 806            -
+ECO and finish                        (same name)     resized or Vt-swapped, now                                     1      SLVT 1                      -
 ====================================  ==============  =============================================================  =====  ==========================  ========================================
 
 The ECO swaps Vt flavours of the same footprint on the routed database and adds no cell.
 Its list (``5_2_eco_swaps.txt`` in the build):
 
-==========  ==================  ===================
-instance    before              after
-==========  ==================  ===================
-_54517_     AO21x2_ASAP7_75t_L  AO21x2_ASAP7_75t_SL
-_54520_     AO21x2_ASAP7_75t_L  AO21x2_ASAP7_75t_SL
-_54525_     OA21x2_ASAP7_75t_L  OA21x2_ASAP7_75t_SL
-_60602_     OR3x1_ASAP7_75t_L   OR3x1_ASAP7_75t_SL
-place7295   BUFx6f_ASAP7_75t_L  BUFx6f_ASAP7_75t_SL
-_64356_     AO21x2_ASAP7_75t_L  AO21x2_ASAP7_75t_SL
-place11268  BUFx2_ASAP7_75t_L   BUFx2_ASAP7_75t_SL
-place11343  BUFx3_ASAP7_75t_L   BUFx3_ASAP7_75t_SL
-==========  ==================  ===================
+==========  =================  ==================
+instance    before             after
+==========  =================  ==================
+place11343  BUFx3_ASAP7_75t_L  BUFx3_ASAP7_75t_SL
+==========  =================  ==================
 
 The repair steps also report counts in the stage logs (``logs/`` in the build). A log line
 counts one pass of its step, and the table above counts what the databases hold:
@@ -89,12 +85,15 @@ counts one pass of its step, and the table above counts what the databases hold:
     3_place.log          [INFO RSZ-0038] Inserted 140 buffers in 6 nets.
     3_place.log          [INFO RSZ-0040] Inserted 10 buffers.
     3_place.log          [INFO RSZ-0051] Resized 569 instances: 116 up, 0 up match, 0 down, 453 VT
-    4_cts_repair.log     [INFO RSZ-0040] Inserted 11 buffers.
-    4_cts_repair.log     [INFO RSZ-0051] Resized 369 instances: 98 up, 0 up match, 0 down, 271 VT
-    4_cts_repair.log     cts: 2902 buffers on scan hops
-    4_cts_repair.log     [INFO RSZ-0032] Inserted 163 hold buffers.
-    5_route.log          [INFO RSZ-0040] Inserted 12 buffers.
-    5_route.log          [INFO RSZ-0051] Resized 1087 instances: 139 up, 0 up match, 0 down, 948 VT
-    5_route.log          [INFO RSZ-0049] Cloned 6 instances.
-    5_route.log          [INFO RSZ-0032] Inserted 109 hold buffers.
-    5_2_eco.log          [INFO RSZ-0051] Resized 8 instances: 0 up, 0 up match, 0 down, 8 VT
+    4_cts_repair.log     [INFO RSZ-0040] Inserted 15 buffers.
+    4_cts_repair.log     [INFO RSZ-0051] Resized 626 instances: 122 up, 0 up match, 0 down, 504 VT
+    4_cts_repair.log     [INFO RSZ-0049] Cloned 1 instances.
+    4_cts_repair.log     cts: 383 buffers on scan hops
+    4_cts_repair.log     [INFO RSZ-0032] Inserted 257 hold buffers.
+    5_route.log          [INFO RSZ-0040] Inserted 19 buffers.
+    5_route.log          [INFO RSZ-0051] Resized 756 instances: 135 up, 0 up match, 0 down, 621 VT
+    5_route.log          [INFO RSZ-0049] Cloned 8 instances.
+    5_route.log          [INFO RSZ-0032] Inserted 34 hold buffers.
+    5_route.log          [INFO RSZ-0051] Resized 157 instances: 3 up, 0 up match, 0 down, 154 VT
+    5_route.log          [INFO RSZ-0032] Inserted 19 hold buffers.
+    5_2_eco.log          [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT

@@ -1,5 +1,5 @@
 .. Written by scripts/port_table.py (make integration-tables) from the hand-off views and the model
-   check of the build of the run recorded in runs/signoff-3.rst.
+   check of the build of the run recorded in runs/signoff-4.rst.
 
 Ports
 ~~~~~
@@ -42,8 +42,8 @@ The supply pins are straps over the whole height of the block:
 =======  =====  ======  ========  ==============  ================
 pin      layer  straps  width um  x centres um    y um
 =======  =====  ======  ========  ==============  ================
-``VDD``  M9     12      1.6       7.36 to 126.16  2.151 to 201.159
-``VSS``  M9     12      1.6       4.16 to 122.96  2.151 to 201.159
+``VDD``  M9     20      2         7.16 to 121.16  2.151 to 201.159
+``VSS``  M9     21      2         4.16 to 124.16  2.151 to 201.159
 =======  =====  ======  ========  ==============  ================
 
 Clock latency
@@ -57,8 +57,8 @@ macros, whose only view is typical at every corner, so these figures are estimat
 ===========  ==============  ==============  ==============
 clock        SS              TT              FF
 ===========  ==============  ==============  ==============
-``clk``      211.8 to 402.5  158.8 to 294.8  128.5 to 232.2
-``reg_clk``  55.5 to 61.8    42.4 to 47.7    34.8 to 39.6
+``clk``      213.5 to 403.8  160.1 to 295.6  129.6 to 232.7
+``reg_clk``  55.6 to 62.0    42.3 to 47.8    34.7 to 39.7
 ===========  ==============  ==============  ==============
 
 Models against the flat netlist
@@ -72,44 +72,44 @@ output loaded with 5 fF on both sides. A range covers the bits of a bus.
 =====================  ===============  ===============  ===============  ===============  ==============
 ports                  figure           model SS         flat SS          model FF         flat FF
 =====================  ===============  ===============  ===============  ===============  ==============
-``pf_credit``          setup            97.0             120.1            39.8             52.3
-``pf_credit``          hold             95.1             118.6            59.0             74.8
-``pf_req_addr[45:0]``  latest output    390.0 to 413.4   394.9 to 419.3   226.3 to 237.8   231.1 to 243.1
-``pf_req_addr[45:0]``  earliest output  384.8 to 405.6   340.6 to 360.6   226.3 to 237.5   201.8 to 212.4
-``pf_req_hint[1:0]``   latest output    446.7            453.8            250.8            256.5
-``pf_req_hint[1:0]``   earliest output  436.3            389.4            250.5            224.8
-``pf_req_valid``       latest output    561.2            575.9            317.2            327.7
-``pf_req_valid``       earliest output  549.9            392.2            315.9            239.1
-``reg_ack``            latest output    245.0            242.8            131.3            131.1
-``reg_ack``            earliest output  227.8            178.2            125.1            99.5
-``reg_addr[11:0]``     setup            30.5 to 56.1     41.3 to 68.2     8.6 to 19.9      13.9 to 26.1
-``reg_addr[11:0]``     hold             -27.0 to -1.8    -23.2 to 0.8     -2.2 to 9.5      0.1 to 11.2
-``reg_rdata[31:0]``    latest output    191.2 to 267.4   186.9 to 265.8   104.3 to 136.8   103.1 to 136.7
-``reg_rdata[31:0]``    earliest output  185.3 to 258.3   157.9 to 226.3   103.9 to 134.9   89.2 to 118.7
-``reg_req``            setup            150.8            167.3            75.3             83.9
-``reg_req``            hold             -51.4            -46.3            -21.9            -18.5
-``reg_rst_n``          setup            -10.5            -2.2             -10.1            -5.9
-``reg_rst_n``          hold             -                41.2             -                30.4
-``reg_wdata[31:0]``    setup            31.2 to 56.4     41.9 to 68.6     9.4 to 19.9      14.7 to 26.1
-``reg_wdata[31:0]``    hold             -27.1 to -2.9    -23.2 to -0.5    -2.1 to 8.3      0.2 to 9.9
-``reg_write``          setup            33.8             45.0             10.3             15.9
-``reg_write``          hold             -5.0             -2.5             7.8              9.6
-``rst_n``              setup            229.6            259.3            127.1            143.9
-``rst_n``              hold             -                183.1            -                106.7
-``scan_in[14:0]``      setup            -166.1 to -89.0  -149.1 to -66.8  -106.4 to -54.0  -96.7 to -40.7
-``scan_in[14:0]``      hold             131.1 to 210.1   146.5 to 225.0   80.3 to 129.8    90.4 to 136.7
-``scan_in[15]``        setup            1350.2           1367.3           1293.2           1303.8
-``scan_in[15]``        hold             -140.7           -130.7           -100.0           -92.7
-``scan_out[14:0]``     latest output    381.3 to 542.5   385.6 to 553.2   217.5 to 313.2   221.5 to 321.5
-``scan_out[14:0]``     earliest output  379.7 to 532.7   331.4 to 477.2   216.9 to 310.8   191.3 to 280.7
-``scan_out[15]``       latest output    1421.3           1426.2           1275.3           1279.2
-``scan_out[15]``       earliest output  360.2            319.5            211.1            189.2
-``tr_addr[45:0]``      setup            -148.1 to -89.4  -126.1 to -66.5  -101.2 to -74.8  -88.8 to -62.0
-``tr_addr[45:0]``      hold             154.3 to 184.8   167.5 to 197.1   109.1 to 123.7   117.2 to 131.8
-``tr_ready``           latest output    587.5            601.2            333.9            343.3
-``tr_ready``           earliest output  581.8            416.2            327.1            246.6
-``tr_type``            setup            -125.8           -103.5           -87.6            -75.7
-``tr_type``            hold             163.1            174.7            111.7            119.3
-``tr_valid``           setup            57.3             87.1             13.3             28.5
-``tr_valid``           hold             166.3            179.1            108.3            118.5
+``pf_credit``          setup            94.5             117.7            38.2             50.7
+``pf_credit``          hold             97.9             121.5            60.6             76.4
+``pf_req_addr[45:0]``  latest output    390.4 to 412.0   395.4 to 417.9   227.1 to 241.4   231.8 to 246.6
+``pf_req_addr[45:0]``  earliest output  385.3 to 406.9   340.7 to 361.1   227.0 to 240.9   202.6 to 215.4
+``pf_req_hint[1:0]``   latest output    461.9            469.8            257.7            263.8
+``pf_req_hint[1:0]``   earliest output  453.4            406.1            257.6            231.8
+``pf_req_valid``       latest output    544.1            557.9            310.2            320.3
+``pf_req_valid``       earliest output  531.0            395.2            308.6            240.9
+``reg_ack``            latest output    247.4            245.3            132.9            132.8
+``reg_ack``            earliest output  230.0            179.9            126.7            100.4
+``reg_addr[11:0]``     setup            30.2 to 57.6     41.1 to 69.8     8.4 to 20.4      13.7 to 26.6
+``reg_addr[11:0]``     hold             -28.2 to -1.5    -24.3 to 1.1     -2.5 to 9.7      -0.2 to 11.5
+``reg_rdata[31:0]``    latest output    195.8 to 234.7   191.9 to 231.3   106.4 to 125.1   105.3 to 124.5
+``reg_rdata[31:0]``    earliest output  189.0 to 225.5   162.0 to 194.3   105.5 to 124.5   91.3 to 107.9
+``reg_req``            setup            149.9            166.4            75.0             83.6
+``reg_req``            hold             -51.5            -46.3            -21.9            -18.5
+``reg_rst_n``          setup            -10.7            -2.3             -10.3            -6.1
+``reg_rst_n``          hold             -                41.4             -                30.6
+``reg_wdata[31:0]``    setup            31.2 to 56.3     41.9 to 68.4     9.5 to 19.7      14.7 to 25.9
+``reg_wdata[31:0]``    hold             -26.9 to -2.9    -23.1 to -0.5    -1.9 to 8.3      0.4 to 9.9
+``reg_write``          setup            33.8             45.0             10.3             15.8
+``reg_write``          hold             -5.0             -2.5             7.9              9.7
+``rst_n``              setup            229.1            259.1            126.6            143.6
+``rst_n``              hold             -                186.4            -                108.9
+``scan_in[14:0]``      setup            -176.8 to -72.6  -147.8 to -50.0  -106.7 to -39.0  -96.6 to -25.3
+``scan_in[14:0]``      hold             119.0 to 219.6   134.9 to 243.8   66.4 to 131.1    77.0 to 141.6
+``scan_in[15]``        setup            1352.1           1369.4           1293.9           1304.7
+``scan_in[15]``        hold             -144.3           -134.0           -101.8           -94.4
+``scan_out[14:0]``     latest output    378.0 to 439.1   382.8 to 447.0   214.5 to 254.7   218.3 to 260.6
+``scan_out[14:0]``     earliest output  376.8 to 437.8   328.2 to 386.6   213.8 to 254.5   188.6 to 226.4
+``scan_out[15]``       latest output    1441.4           1447.1           1294.5           1299.2
+``scan_out[15]``       earliest output  380.3            337.3            229.2            205.7
+``tr_addr[45:0]``      setup            -149.0 to -94.3  -127.4 to -71.1  -101.4 to -71.7  -90.0 to -57.2
+``tr_addr[45:0]``      hold             159.4 to 185.5   172.9 to 197.9   112.5 to 124.5   120.8 to 132.2
+``tr_ready``           latest output    565.7            578.4            323.8            332.8
+``tr_ready``           earliest output  558.8            414.6            317.1            245.6
+``tr_type``            setup            -130.6           -108.0           -90.7            -78.6
+``tr_type``            hold             167.8            179.6            114.6            122.5
+``tr_valid``           setup            62.4             92.7             16.6             32.0
+``tr_valid``           hold             171.7            184.5            111.2            121.5
 =====================  ===============  ===============  ===============  ===============  ==============

@@ -73,7 +73,28 @@ buffers that the restitch no longer needs. Hold at FF is about the same (+2.3 to
 The project's own checks
 ------------------------
 
-OWN_CHECKS
+::
+
+    signoff-checks: signoff-run FAILED
+    signoff-checks: ir-bumps passed
+    signoff-checks: cell-report-synth passed
+    signoff-checks: cell-report-place passed
+    signoff-checks: cell-report-final passed
+    signoff-checks: cell-report-routed passed
+    signoff-checks: check-floorplan-final passed
+    signoff-checks: clock-report passed
+    signoff-checks: clock-gate-report passed
+    signoff-checks: scan-sim-final passed
+    signoff-checks: reset-sim passed
+    signoff-checks: timing-model-check passed
+
+- ``ir-bumps``: 16 um bumps 50 um apart for each rail, VDD 1.50% (10.5 mV) and VSS 1.47%
+  (10.3 mV), worst at the link banks of C3 and C4.
+- ``clock-gate-report``: worst gating setup 9.4 ps at SS (slot 4) with 10 checks under 5% of the
+  period, worst gating hold 87.2 ps at FF; every check met.
+- ``scan-sim-final``: 16 of 16 chains shift through the final netlist, read with the chain report
+  of the restitch.
+- Cell and Vt report: 55,084 routed instances, 7.7% SLVT, 0 excluded (``doc/cell_report.rst``).
 
 Not run
 -------

@@ -33,11 +33,11 @@ the 35 ps setup uncertainty.
 | clock and data slew | 60 ps at clock pins, 320 ps at data pins | **missed**: 61.2 ps at 4 clock pins (TT); 320.6 ps at SS and 337.2 ps at FF on one 100-load net | `runs/signoff-4.rst` |
 | training throughput | 1000 events per 1000 cycles | 1000 | bench `workload`, `runs/signoff-4.rst` |
 | training to request | at most 9 cycles | 8 | bench `latency`, `runs/signoff-4.rst` |
-| cells | about 47,000 (ceiling 94,000) | 50,620 synthesized; 46,146 logic cells and 55,084 placed cells at sign-off's count | `runs/signoff-4.rst` |
+| cells | about 47,000 (ceiling 94,000) | 50,620 synthesized; 55,084 routed instances without fill and taps | `doc/cell_report.rst`, `runs/signoff-4.rst` |
 | scan-hop hold buffers | (own measurement) | 383 at the tree, against 2,902 with the chains stitched before it | `runs/scan-restitch-1.rst`, `runs/route-4.rst` |
 | issue slots | 16 to 24, planned 20 | 18 | `runs/synthesis.rst` |
 | excluded cells | 0 | 0 in the synthesized, placed and final netlists and the routed database | `doc/cell_report.rst` |
-| SLVT share | at most 28% of instances | see `doc/cell_report.rst` | `runs/signoff-4.rst` |
+| SLVT share | at most 28% of instances | 11.8% synthesized, 7.7% routed (1 cell swapped by the ECO) | `doc/cell_report.rst` |
 | outline | near 1.6:1 at 52%; die at most 26,200 um2 | 124.3 x 199.0 um core, 1.60:1, die 26,151 um2, 50.0% routed | `runs/signoff-4.rst` |
 | northeast keep-out | 15 x 15 um, no cells, no M1 to M4 | floorplan check passes on the routed database and the abstract | `runs/signoff-4.rst` |
 | signal layers | M1 to M7, power M8 and M9 | routed on M2 to M7 (M1 pins), 0 violations, 402,856 um of wire | `runs/signoff-4.rst` |
@@ -84,8 +84,8 @@ Open:
 - release 1.0: `make release` was not run from a clean clone, since the block is not signed off;
   `views/` and `runs/signoff.csv` come from the run above
 - the precomputed slot and filter gate enables (`runs/enable-1.rst`) passed the bench and
-  mutants but are not in this build; the slot gates keep 25.4 ps of gating setup at SS
-  (`runs/clock-gates-1.rst`)
+  mutants but are not in this build; the slot gates keep 9.4 ps of gating setup at SS on it, with 10
+  gating checks under 5% of the period (`make clock-gate-report`, `runs/clock-gates-1.rst`)
 - the link update in T is the longest path: +1.7 ps before the ECO here, -21.4 ps on another
   placement (`runs/route-4.rst`); its set read should move to S with a bypass from T
 - the early lookup compares that gave the tag read address +60.9 ps were reverted, because the
