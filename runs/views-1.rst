@@ -100,3 +100,19 @@ from the functional constraints, and shift timing at the top must use the flat n
 which the check leaves out with every port-to-port path. The optimism of the models is not
 fixed by the views stage: it is listed here and in the integration notes, which ask the top to
 sign off its boundary with the flat netlist.
+
+On the build of signoff-4
+-------------------------
+
+The whole run of ``signoff-4.rst`` wrote the views again from its own database, and
+``make timing-model-check`` passed in it at both corners. At SS 318 differences over 5 ps fell
+in the listed causes and none failed::
+
+    derate      158 listed,  -33.7 to   -5.2 ps
+    late_derate  60 listed,  -13.8 to   -5.0 ps
+    early_arc    96 listed,   27.0 to   51.1 ps
+    early_path    2 listed,  135.8 to  144.2 ps
+    reset_hold    2 listed, no arc
+
+The committed abstract and models in ``views/`` are those of that run, and its ``rebuilt`` check
+found them equal to the ones it built.
