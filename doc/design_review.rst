@@ -97,14 +97,14 @@ commit named in the README.
        floor 117.4 um.
      - floorplan check in CI (utilization on the placed database) and on the routed database;
        runs/place-3.rst and route-2.rst record the growth
-     - growth 1.22 measured; routed 50.7% on 124.3 x 199.0 um
+     - growth 1.22 measured; routed 50.0% on 124.3 x 199.0 um (runs/signoff-4.rst)
    * - DR-10
      - M6 and M8 are both horizontal, so without M7 power the lower grid and the macro pins can
        float.
      - medium
      - Sparse vertical M7 straps with the V6 cut pitch, their track share budgeted.
      - early sign-off in CI (grid connection on the placed database); full sign-off grid and ir
-     - sign-off grid passes; ir in runs/signoff-3.rst
+     - sign-off grid passes; ir in runs/signoff-4.rst
    * - DR-11
      - Rows span the core, so follow-pin rails and endcaps enter the 15 x 15 um corner.
      - medium
@@ -127,8 +127,8 @@ commit named in the README.
      - low
      - The budget table carries them, and T and M logic sits in the macro channels.
      - routed and extracted timing at SS and FF with scan flops, hold buffers, OCV and
-       uncertainty (runs/route-3.rst, runs/signoff-3.rst)
-     - setup WNS +5.0 ps at SS after the Vt-swap ECO (-4.1 ps before it); hold met
+       uncertainty (runs/route-4.rst, runs/signoff-4.rst)
+     - setup WNS +9.4 ps at SS after the Vt-swap ECO (+1.7 ps before it); hold met
    * - DR-14
      - The cell ceiling of 94,000 lets synthesis hold 141,000 cells.
      - none
