@@ -1,8 +1,9 @@
 Whole sign-off run of the closure build
 =======================================
 
-The flow ran from an empty build folder at eight threads in a clean clone of cand-a (commit
-01dc218 with the RTL of 802d0e4, ``route-4.rst``). In the same clone we then checked out
+The flow ran from an empty build folder at eight threads in a clean clone of cand-a (the flow
+of commit 01dc218 with the RTL of 802d0e4, ``route-4.rst``), a side branch whose flow inputs
+equal those of commit 60ef88e on main. In the same clone we then checked out
 commit 60ef88e, whose flow inputs are the same, so every stage stayed up to date, and committed
 the views that ``make handoff`` had copied (commit 514506b). On that commit
 ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` ran the whole sign-off run and the

@@ -18,8 +18,8 @@ of the same run and `doc/l2pf_placed.png` its detailed placement.
 ## Targets and measured results
 
 Figures come from one `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` on commit 514506b:
-the flow ran from an empty build folder in a clean clone of the same flow inputs (commit
-01dc218 with the RTL of 802d0e4), then the hand-off views were committed in that clone and the
+the flow ran from an empty build folder in a clean clone whose flow inputs equal those of
+commit 60ef88e (the RTL of 802d0e4 with the flow of 01dc218), then the hand-off views were committed in that clone and the
 sign-off run and the project's own checks ran on them (`runs/signoff-4.rst`, layout in
 `runs/route-4.rst`). Timing is from sign-off's own extraction at SS (0.63 V, 100 C), TT and
 FF, with 5% OCV, 10% on the macros (typical view only, so macro figures are estimates) and
