@@ -132,6 +132,7 @@ foreach chain [array names old_chain] {
     set name [$flop getName]
     set clock_pin [get_pins $name/CLK]
     set early($flop) [get_property $clock_pin arrival_min_rise]
+    set late($flop) [get_property $clock_pin arrival_max_rise]
     set group($flop) [[[$flop findITerm CLK] getNet] getName]
     lassign [location $flop] x y
     set fx($flop) [expr { $x / double($dbu) }]
@@ -165,6 +166,33 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
 }
 set clk_mean [mean_early $clk_flops]
 set reg_clk_mean [mean_early $old_chain($reg_clk_chain)]
+
+# CHAIN ENDS
+# The first flop of a chain is on a path from its scan_in port and the last on a path to its
+# scan_out port, so both count among the port registers, whose clock arrival must stay within 5%
+# of the period of their clock's mean at every corner. On the build of runs/signoff-4.rst the
+# restitched chains began on flops that the useful skew had delayed, and one read 94 ps above the
+# mean at SS. A flop may end a chain only if its latest arrival here is within scan_port_window of
+# its domain's mean; any other costs 1,000 um and 50 um per ps beyond the window.
+proc mean_late { flops } {
+  set total 0.0
+  foreach flop $flops {
+    set total [expr { $total + $::late($flop) }]
+  }
+  return [expr { $total / [llength $flops] }]
+}
+set clk_late_mean [mean_late $clk_flops]
+set reg_clk_late_mean [mean_late $old_chain($reg_clk_chain)]
+foreach flop $clk_flops {
+  set port_offset($flop) [expr { $late($flop) - $clk_late_mean }]
+}
+foreach flop $old_chain($reg_clk_chain) {
+  set port_offset($flop) [expr { $late($flop) - $reg_clk_late_mean }]
+}
+proc end_cost { flop } {
+  set over [expr { abs($::port_offset($flop)) - $::scan_port_window }]
+  return [expr { $over > 0.0 ? 1000.0 + 50.0 * $over : 0.0 }]
+}
 for { set chain 0 } { $chain < $chains } { incr chain } {
   set early(in_$chain) [expr { $chain == $reg_clk_chain ? $reg_clk_mean : $clk_mean }]
   set early(out_$chain) $early(in_$chain)
@@ -183,6 +211,12 @@ proc hop_cost { from to } {
   set length [expr { $length + 4.0 * max(0.0, $length - 15.0) }]
   if { [string match out_* $to] } {
     set length [expr { 4.0 * $length }]
+    if { [info exists ::port_offset($from)] } {
+      set length [expr { $length + [end_cost $from] }]
+    }
+  }
+  if { [string match in_* $from] && [info exists ::port_offset($to)] } {
+    set length [expr { $length + [end_cost $to] }]
   }
   if { $::group($from) eq $::group($to) } {
     return $length
@@ -417,6 +451,7 @@ proc order_chain { start members end } {
   return [lrange $path 1 end-1]
 }
 
+set ends_outside 0
 set before_totals {0.0 0 0}
 set after_totals {0.0 0 0}
 for { set chain 0 } { $chain < $chains } { incr chain } {
@@ -428,6 +463,15 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   if { [regexp {sync\.stage_first_reg$} [[lindex $new_chain($chain) end] getName]] } {
     error "scan_restitch: chain $chain ends on a synchroniser first stage"
   }
+  set head [lindex $new_chain($chain) 0]
+  set tail [lindex $new_chain($chain) end]
+  puts [format "scan_restitch: chain %2d first %s at %+.1f ps, last %s at %+.1f ps from the mean at SS" \
+    $chain [$head getName] $port_offset($head) [$tail getName] $port_offset($tail)]
+  foreach flop [list $head $tail] {
+    if { abs($port_offset($flop)) > $scan_port_window } {
+      incr ends_outside
+    }
+  }
   foreach state {before after} flops [list $old_chain($chain) $new_chain($chain)] {
     lassign [chain_figures [concat in_$chain $flops out_$chain]] length crossings later worst
     lassign [set ${state}_totals] total_length total_crossings total_later
@@ -437,6 +481,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
       $chain $state $length $crossings $later $worst]
   }
 }
+puts "scan_restitch: $ends_outside chain ends outside the $scan_port_window ps window"
 # Every hop by how much later its capturing clock arrives at the fast corner, ports left out.
 foreach state {before after} chains_name {old_chain new_chain} {
   set bins {0 0 0 0 0 0}

@@ -138,6 +138,9 @@ set cts_setup_margin 20.0
 set hold_margin 15.0
 # Scan hops get buffers in front of SI for at most this many rounds.
 set hop_rounds 6
+# The flops that begin and end the restitched chains stay this near their clock's mean arrival
+# at SS, below the useful skew's port window, since they are chosen before the routed wires.
+set scan_port_window 20.0
 # Hold buffers may add at most this share of the instances.
 set hold_buffer_percent 4
 
