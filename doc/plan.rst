@@ -297,7 +297,10 @@ measured a growth of 1.22 and 50.7% (runs/route-2.rst).
   50 um apart for each rail, and most of the drop then lies along M9 between the bumps
   (runs/grid-1.rst). Signals use M2 to M7, with M1 for cell pins.
 - Clocks: ``clk`` enters mid-west and ``reg_clk`` north. The macros are taken off the tree
-  before clock tree synthesis and hung on the register tree after it.
+  before clock tree synthesis and hung on the register tree after it. Leaf clusters hold up to
+  30 registers within 50 um; a leaf whose clock-pin slew is estimated above 45 ps at SS after
+  the tree is split along its longer side into two BUFx8 leaves, for the 60 ps limit at TT,
+  since on such a leaf the wire and not the buffer sets the slew (runs/closure-1.rst).
 
 Clocks and resets
 -----------------
@@ -332,7 +335,11 @@ They are stitched by location on the global placement, so that CI can simulate t
 stitched again once the clock tree is built. The useful skew spreads the clk arrivals over
 about 200 ps at SS, and a hop into a later clock needs hold buffers. The second stitch gives
 each chain whole clock nets and orders it by wire length plus the hold buffers that each step
-between clock nets is expected to need (runs/scan-restitch-1.rst).
+between clock nets is expected to need (runs/scan-restitch-1.rst). A chain's first flop is on a
+path from its ``scan_in`` port and its last on a path to its ``scan_out`` port, so both count
+as port registers and must stay within 5% of the period of their clock's mean arrival. The
+second stitch takes them from the flops whose arrival at SS lies within 20 ps of the mean, and
+costs any other end out of reach (runs/closure-1.rst).
 Clock gates are LVT ICG cells behind ``l2pf_clock_gate`` with the test enable on ``scan_en``.
 There is one per slot, per group of four filter entries, per group of settings and per
 counter but EVENTS. The intake entries and the EVENTS counter are clocked freely. Both load

@@ -28,6 +28,15 @@ puts [exec cat $report_dir/5_route_slack_global.rpt]
 # the repair instead of stalling it. scan_en is left free so that the scan hops keep their hold.
 # The ASAP7 technology LEF has no antenna rules, so there is nothing for repair_antennas to do.
 stamp "repair"
+# FANOUT
+# The placement repair drives the valid bits of the stream sets through chains of buffers whose
+# last nets have about 100 loads in one column of cells. With the driver at the column's end the
+# wire resistance, not the driver, sets the slew: one such net read 75 ps at its driver and 345 ps
+# at its far loads once routed and extracted (FF), over the 320 ps limit, while global route had
+# read it under the design repair's margin. A fanout limit in this session only (it is no
+# specification limit and stays out of the constraints) splits such nets.
+set route_max_fanout 64
+set_max_fanout $route_max_fanout [current_design]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $route_slew_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
@@ -48,9 +57,11 @@ puts [exec cat $report_dir/5_route_slack_repaired.rpt]
 
 # SECOND REPAIR
 # Legalizing the repair's cells and rerouting their nets can undo much of the repair: one run
-# went from -7.4 to -41.6 ps on the link update. Setup and hold are repaired once more on the
-# rerouted nets, and the few cells that this moves are legalized again.
+# went from -7.4 to -41.6 ps on the link update. Slew, setup and hold are repaired once more on
+# the rerouted nets, and the few cells that this moves are legalized again.
 stamp "second repair"
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $route_slew_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $route_repair_tns \
   -max_passes $route_repair_passes -verbose

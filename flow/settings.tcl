@@ -119,6 +119,10 @@ set clock_cluster_size 30
 # At 80 um one leaf buffer drove 30 registers over 36 by 78 um, and 14 of its clock pins read
 # 82 ps of slew at TT against the 60 ps limit (runs/signoff-1.rst).
 set clock_cluster_diameter 50
+# Register leaves whose clock-pin slew is estimated above this at SS after the tree are split in
+# two (16 of 120 leaves on the build of runs/closure-1.rst).
+set leaf_buffer BUFx8_ASAP7_75t_L
+set leaf_slew_limit 45.0
 # Gated branches: the gate drives one buffer, which drives leaf buffers of up to 24 registers.
 set gate_driver_buffer BUFx12_ASAP7_75t_L
 set gate_leaf_buffer BUFx8_ASAP7_75t_L
@@ -148,10 +152,11 @@ set hold_buffer_percent 4
 set route_layer_adjustment 0.25
 # Repair after global route: at most the worst tenth of the failing endpoints and a bounded number
 # of passes. Routed and extracted setup read about 20 ps worse than global route on the first run
-# (runs/route-1.rst), so the repair aims 25 ps above zero, and design repair leaves a tenth of the
-# slew limit, which the routed wires of three nets broke.
+# (runs/route-1.rst), so the repair aims 25 ps above zero. Design repair leaves a fifth of the
+# slew limit: with a tenth, one net of 100 loads read 337 ps at FF against the 320 ps limit once
+# routed and extracted (runs/signoff-4.rst).
 set route_setup_margin 25.0
-set route_slew_margin 10
+set route_slew_margin 20
 set route_repair_tns 10
 set route_repair_passes 4
 set route_end_iteration 64
