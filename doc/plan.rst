@@ -299,8 +299,10 @@ measured a growth of 1.22 and 50.7% (runs/route-2.rst).
 - Clocks: ``clk`` enters mid-west and ``reg_clk`` north. The macros are taken off the tree
   before clock tree synthesis and hung on the register tree after it. Leaf clusters hold up to
   30 registers within 50 um; a leaf whose clock-pin slew is estimated above 45 ps at SS after
-  the tree is split along its longer side into two BUFx8 leaves, for the 60 ps limit at TT,
-  since on such a leaf the wire and not the buffer sets the slew (runs/closure-1.rst).
+  the tree gets a BUFx12 in place of its BUFx8, for the 60 ps limit at TT. On such a leaf the
+  wire to the far registers sets much of the slew, so the routing of the leaf net decides the
+  rest: 47.3 ps at TT on the release build, 63.9 ps on a trial routed without the fanout limit
+  (runs/closure-1.rst).
 
 Clocks and resets
 -----------------

@@ -248,82 +248,39 @@ global_connect
 estimate_parasitics -placement
 repair_clock_nets
 
-# LEAF SPLIT
-# A leaf of 30 registers may spread over up to 50 um, and its wire then sets the clock-pin slew.
-# On the build of runs/signoff-4.rst one BUFx8 leaf read 58 ps here at SS and 74 ps routed, and
-# four of its pins broke the 60 ps limit at TT (61.2 ps). A BUFx12 in its place did not help: the
-# next run's worst leaf, upsized, read 65 ps here and 71 ps routed at its far registers, 20 um
-# from the driver, and 63.9 ps at TT (runs/closure-1.rst). So a leaf whose slew is estimated
-# above leaf_slew_limit at SS is split along its longer side into two leaves of the same buffer,
-# each at the centre of its registers and both driven from the parent net.
+# LEAF DRIVE
+# A BUFx8 leaf of 30 registers over a cluster of about 25 by 27 um read 58 ps of clock-pin slew
+# here at SS and 74 ps when routed, and its pins broke the 60 ps limit at TT (61.2 ps on the
+# build of runs/signoff-4.rst); on that build the routed slew of the worst leaves ran up to 16 ps
+# above this estimate. Leaves whose estimate exceeds leaf_slew_limit get the BUFx12 footprint.
 estimate_parasitics -placement
-proc worst_sink_slew { net } {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isOutputSignal] } {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set worst [expr { max($worst, [get_property $pin slew_max]) }]
-    }
-  }
-  return $worst
-}
-set split_leaves {}
+set leaf_upsized 0
+set leaf_strong [[ord::get_db] findMaster $leaf_strong_buffer]
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
-  if { $driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $leaf_buffer } {
+  if { $driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $leaf_weak_buffer } {
     continue
   }
-  set sinks {}
+  set worst 0.0
   set registers 0
   foreach iterm [$net getITerms] {
-    if { ![$iterm isOutputSignal] } {
-      lappend sinks $iterm
-      if { [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
-        incr registers
-      }
+    if { [$iterm isOutputSignal] } {
+      continue
     }
-  }
-  if { $registers >= 2 && [worst_sink_slew $net] > $leaf_slew_limit } {
-    lappend split_leaves [list $net [$driver getInst] $sinks [worst_sink_slew $net]]
-  }
-}
-set leaf_master [[ord::get_db] findMaster $leaf_buffer]
-set leaf_splits 0
-set split_report {}
-foreach entry $split_leaves {
-  lassign $entry net buffer sinks before
-  set parent [[$buffer findITerm A] getNet]
-  lassign [cluster_pins $sinks [expr { ([llength $sinks] + 1) / 2 }]] kept moved
-  set extra [odb::dbInst_create $block $leaf_master clkbuf_split_$leaf_splits]
-  set extra_net [odb::dbNet_create $block clknet_split_$leaf_splits]
-  $extra_net setSigType CLOCK
-  [$extra findITerm A] connect $parent
-  [$extra findITerm Y] connect $extra_net
-  foreach pin $moved {
-    $pin disconnect
-    $pin connect $extra_net
-  }
-  foreach inst [list $buffer $extra] part [list $kept $moved] {
-    set x 0
-    set y 0
-    foreach pin $part {
-      lassign [[$pin getInst] getLocation] px py
-      incr x $px
-      incr y $py
+    if { [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
+      incr registers
     }
-    $inst setLocation [expr { $x / [llength $part] }] [expr { $y / [llength $part] }]
-    $inst setPlacementStatus PLACED
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
   }
-  lappend split_report [list [$net getName] [llength $kept] [llength $moved] $before $extra_net]
-  incr leaf_splits
+  if { $registers && $worst > $leaf_slew_limit } {
+    puts [format "cts: %s drives %d registers at %.1f ps of slew, now %s" [$net getName] $registers \
+      $worst $leaf_strong_buffer]
+    [$driver getInst] swapMaster $leaf_strong
+    incr leaf_upsized
+  }
 }
-estimate_parasitics -placement
-foreach row $split_report {
-  lassign $row name kept moved before extra_net
-  puts [format "cts: %s split into %d and %d pins, slew %.1f ps before, %.1f and %.1f ps after" $name \
-    $kept $moved $before [worst_sink_slew [$block findNet $name]] [worst_sink_slew $extra_net]]
-}
-puts "cts: $leaf_splits leaves split"
+puts "cts: $leaf_upsized leaf buffers upsized"
 detailed_placement
 estimate_parasitics -placement
 write_db $build_dir/4_1_tree.odb

@@ -119,9 +119,10 @@ set clock_cluster_size 30
 # At 80 um one leaf buffer drove 30 registers over 36 by 78 um, and 14 of its clock pins read
 # 82 ps of slew at TT against the 60 ps limit (runs/signoff-1.rst).
 set clock_cluster_diameter 50
-# Register leaves whose clock-pin slew is estimated above this at SS after the tree are split in
-# two (16 of 120 leaves on the build of runs/closure-1.rst).
-set leaf_buffer BUFx8_ASAP7_75t_L
+# Register leaves whose clock-pin slew is estimated above this at SS after the tree get the
+# stronger buffer (15 of 120 leaves on the build of runs/signoff-4.rst).
+set leaf_weak_buffer BUFx8_ASAP7_75t_L
+set leaf_strong_buffer BUFx12_ASAP7_75t_L
 set leaf_slew_limit 45.0
 # Gated branches: the gate drives one buffer, which drives leaf buffers of up to 24 registers.
 set gate_driver_buffer BUFx12_ASAP7_75t_L
