@@ -245,4 +245,32 @@ changes of DR-20 and DR-21 are not in the build that the README names.
        lengths, heads and domains.
      - ``make scan-sim-final`` in ``make signoff``; hold in shift mode by sign-off
        (runs/scan-restitch-1.rst)
-     - 383 buffers; chain heads fail port skew (pending)
+     - 411 buffers on the release build; chain ends fixed by DR-23
+   * - DR-23
+     - The restitched chains began on flops that the useful skew had delayed. A chain's first
+       and last flops are port registers through ``scan_in`` and ``scan_out``, and one read
+       94.3 ps from the mean at SS against 58.8 ps (runs/signoff-4.rst).
+     - medium
+     - The restitch takes chain ends within 20 ps of the domain's mean arrival, and costs any
+       other end out of reach (ced9fd1).
+     - sign-off ``port_skew`` items; the restitch log lists each chain end
+       (runs/closure-1.rst)
+     - 42.0 ps, passes
+   * - DR-24
+     - Leaves of 30 registers spread up to 50 um, and the wire to the far registers sets their
+       clock-pin slew: 61.2 ps at TT on four pins of one leaf (runs/signoff-4.rst), 63.9 ps on
+       another after that leaf's buffer was upsized (runs/closure-1.rst).
+     - low
+     - Leaves estimated over 45 ps at SS after the tree get a BUFx12 (0643133). A split of such
+       leaves in two was written (70960c7) but is not in the release build.
+     - sign-off ``clocks`` slew items at TT
+     - 47.3 ps on the release build, passes; rests on the routing of 16 leaves
+   * - DR-25
+     - The placement repair left nets of about 100 loads in one column with the driver at its
+       end; the routed wire set 345 ps of slew at FF against 320 ps, while global route read
+       the net within the repair's margin.
+     - low
+     - A fanout limit of 64 in the route session only, so that design repair splits such nets
+       (70960c7); 200 buffers on 39 nets.
+     - sign-off ``electrical`` slew items (runs/closure-1.rst)
+     - passes
