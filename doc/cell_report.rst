@@ -2,7 +2,7 @@ Cell list and Vt report
 =======================
 
 This report is written by ``scripts/cell_document.py`` (``make cell-document``) from the build of the
-run recorded in runs/signoff-4.rst. It counts the instances of ``l2pf`` in the synthesized,
+run recorded in runs/signoff-5.rst. It counts the instances of ``l2pf`` in the synthesized,
 placed and final netlists and in the routed database, checks every cell against the
 restricted cell list, and lists what each stage after synthesis added. Fill, decap, tap and
 endcap cells are left out of every count, and the 20 register file macros too.
@@ -17,10 +17,10 @@ snapshot                        instances  LVT             RVT         SLVT     
 ==============================  =========  ==============  ==========  =============  ========  ========
 synthesized netlist             50,620     44,658 (88.2%)  0 (0.0%)    5,962 (11.8%)  0         0
 placed netlist                  53,402     50,213 (94.0%)  155 (0.3%)  3,034 (5.7%)   0         4,378
-clock tree database             55,004     50,968 (92.7%)  525 (1.0%)  3,511 (6.4%)   0         4,378
-routed database before the ECO  55,084     50,242 (91.2%)  579 (1.1%)  4,263 (7.7%)   0         4,378
-final netlist                   55,084     50,241 (91.2%)  579 (1.1%)  4,264 (7.7%)   0         361,219
-routed database                 55,084     50,241 (91.2%)  579 (1.1%)  4,264 (7.7%)   0         361,219
+clock tree database             55,051     50,925 (92.5%)  529 (1.0%)  3,597 (6.5%)   0         4,378
+routed database before the ECO  55,351     50,120 (90.5%)  750 (1.4%)  4,481 (8.1%)   0         4,378
+final netlist                   55,351     50,102 (90.5%)  750 (1.4%)  4,499 (8.1%)   0         359,456
+routed database                 55,351     50,102 (90.5%)  750 (1.4%)  4,499 (8.1%)   0         359,456
 ==============================  =========  ==============  ==========  =============  ========  ========
 
 Cells added after synthesis
@@ -44,32 +44,52 @@ global placement, scan and placement  wire*           long-wire buffer of repair
 global placement, scan and placement  rebuffer*       buffer of repair_timing                                        10     LVT 9, SLVT 1               BUFx2_L 8, BUFx6f_SL 1, BUFx6f_L 1
 global placement, scan and placement  (same name)     resized or Vt-swapped, now                                     7,604  LVT 7345, RVT 15, SLVT 244  -
 global placement, scan and placement  (gone)          removed by the stage's repair                                  4,473  LVT 1138, SLVT 3335         -
-clock tree and its repair             clkbuf*         clock tree buffer (clock_tree_synthesis)                       435    LVT 435                     BUFx8_L 344, BUFx12_L 91
-clock tree and its repair             hold_scan*      hold buffer on a scan hop (cts_repair.tcl)                     383    LVT 383                     BUFx2_L 383
-clock tree and its repair             hold*           hold buffer (repair_timing -hold)                              371    RVT 371                     BUFx2_R 371
-clock tree and its repair             clkskew*        useful-skew buffer (cts.tcl)                                   313    LVT 313                     BUFx2_L 313
+clock tree and its repair             clkbuf*         clock tree buffer (clock_tree_synthesis)                       435    LVT 435                     BUFx8_L 328, BUFx12_L 107
+clock tree and its repair             hold_scan*      hold buffer on a scan hop (cts_repair.tcl)                     411    LVT 411                     BUFx2_L 411
+clock tree and its repair             hold*           hold buffer (repair_timing -hold)                              377    RVT 377                     BUFx2_R 377
+clock tree and its repair             clkskew*        useful-skew buffer (cts.tcl)                                   322    LVT 322                     BUFx2_L 322
 clock tree and its repair             clkgate_delay*  gated-branch balance buffer (cts.tcl)                          53     LVT 53                      BUFx2_L 53
-clock tree and its repair             other*          other name                                                     33     LVT 33                      BUFx2_L 27, BUFx12_L 6
-clock tree and its repair             rebuffer*       buffer of repair_timing                                        15     LVT 10, SLVT 5              BUFx2_L 7, BUFx6f_SL 2, BUFx6f_L 2
-clock tree and its repair             wire*           long-wire buffer of repair_design                              9      RVT 9                       BUFx16f_R 5, BUFx12f_R 4
+clock tree and its repair             other*          other name                                                     39     LVT 39                      BUFx2_L 33, BUFx12_L 6
+clock tree and its repair             rebuffer*       buffer of repair_timing                                        15     LVT 8, SLVT 7               BUFx2_L 7, BUFx6f_SL 3, BUFx6f_L 1
+clock tree and its repair             wire*           long-wire buffer of repair_design                              7      RVT 7                       BUFx12f_R 4, BUFx16f_R 3
 clock tree and its repair             clone*          gate cloned by repair_timing                                   1      SLVT 1                      BUFx2_SL 1
-clock tree and its repair             (same name)     resized or Vt-swapped, now                                     555    LVT 33, SLVT 522            -
+clock tree and its repair             (same name)     resized or Vt-swapped, now                                     635    LVT 28, SLVT 607            -
 clock tree and its repair             (gone)          removed by the stage's repair                                  11     LVT 1, RVT 10               -
-routing and its repair                hold*           hold buffer (repair_timing -hold)                              53     RVT 53                      BUFx2_R 53
-routing and its repair                rebuffer*       buffer of repair_timing                                        19     LVT 12, SLVT 7              BUFx2_L 10, BUFx3_SL 4, BUFx6f_L 1
-routing and its repair                clone*          gate cloned by repair_timing                                   8      RVT 2, SLVT 6               BUFx4_SL 3, BUFx4f_SL 1, BUFx16f_R 1
-routing and its repair                (same name)     resized or Vt-swapped, now                                     827    LVT 21, SLVT 806            -
-ECO and finish                        (same name)     resized or Vt-swapped, now                                     1      SLVT 1                      -
+routing and its repair                load_slew*      slew buffer of repair_design                                   145    LVT 21, RVT 124             BUFx12f_R 94, BUFx16f_R 30, BUFx6f_L 19
+routing and its repair                hold*           hold buffer (repair_timing -hold)                              66     RVT 66                      BUFx2_R 66
+routing and its repair                other*          other name                                                     40     LVT 31, RVT 6, SLVT 3       BUFx2_L 30, BUFx3_R 6, BUFx6f_SL 2
+routing and its repair                wire*           long-wire buffer of repair_design                              29     LVT 2, RVT 27               BUFx16f_R 23, BUFx12f_R 4, BUFx6f_L 1
+routing and its repair                rebuffer*       buffer of repair_timing                                        16     LVT 12, SLVT 4              BUFx2_L 10, BUFx3_SL 3, BUFx3_L 2
+routing and its repair                clone*          gate cloned by repair_timing                                   4      SLVT 4                      BUFx8_SL 2, BUFx4f_SL 2
+routing and its repair                (same name)     resized or Vt-swapped, now                                     947    LVT 21, RVT 2, SLVT 924     -
+ECO and finish                        (same name)     resized or Vt-swapped, now                                     18     SLVT 18                     -
 ====================================  ==============  =============================================================  =====  ==========================  ========================================
 
 The ECO swaps Vt flavours of the same footprint on the routed database and adds no cell.
 Its list (``5_2_eco_swaps.txt`` in the build):
 
-==========  =================  ==================
-instance    before             after
-==========  =================  ==================
-place11343  BUFx3_ASAP7_75t_L  BUFx3_ASAP7_75t_SL
-==========  =================  ==================
+==========  =====================  ======================
+instance    before                 after
+==========  =====================  ======================
+_53461_     NAND2x1p5_ASAP7_75t_L  NAND2x1p5_ASAP7_75t_SL
+_60549_     AO21x1_ASAP7_75t_L     AO21x1_ASAP7_75t_SL
+_60602_     OR3x1_ASAP7_75t_L      OR3x1_ASAP7_75t_SL
+_67539_     OA22x2_ASAP7_75t_L     OA22x2_ASAP7_75t_SL
+_67540_     AO21x1_ASAP7_75t_L     AO21x1_ASAP7_75t_SL
+_67570_     OA222x2_ASAP7_75t_L    OA222x2_ASAP7_75t_SL
+_67571_     OAI21x1_ASAP7_75t_L    OAI21x1_ASAP7_75t_SL
+_67572_     XNOR2x2_ASAP7_75t_L    XNOR2x2_ASAP7_75t_SL
+_67796_     AO21x1_ASAP7_75t_L     AO21x1_ASAP7_75t_SL
+_71317_     AO21x1_ASAP7_75t_L     AO21x1_ASAP7_75t_SL
+_71318_     OA21x2_ASAP7_75t_L     OA21x2_ASAP7_75t_SL
+_71321_     OA222x2_ASAP7_75t_L    OA222x2_ASAP7_75t_SL
+_71322_     NOR2x1_ASAP7_75t_L     NOR2x1_ASAP7_75t_SL
+place8841   BUFx3_ASAP7_75t_L      BUFx3_ASAP7_75t_SL
+place10094  BUFx3_ASAP7_75t_L      BUFx3_ASAP7_75t_SL
+place10093  BUFx5_ASAP7_75t_L      BUFx5_ASAP7_75t_SL
+place8837   BUFx2_ASAP7_75t_L      BUFx2_ASAP7_75t_SL
+place11343  BUFx3_ASAP7_75t_L      BUFx3_ASAP7_75t_SL
+==========  =====================  ======================
 
 The repair steps also report counts in the stage logs (``logs/`` in the build). A log line
 counts one pass of its step, and the table above counts what the databases hold:
@@ -86,14 +106,17 @@ counts one pass of its step, and the table above counts what the databases hold:
     3_place.log          [INFO RSZ-0040] Inserted 10 buffers.
     3_place.log          [INFO RSZ-0051] Resized 569 instances: 116 up, 0 up match, 0 down, 453 VT
     4_cts_repair.log     [INFO RSZ-0040] Inserted 15 buffers.
-    4_cts_repair.log     [INFO RSZ-0051] Resized 626 instances: 122 up, 0 up match, 0 down, 504 VT
+    4_cts_repair.log     [INFO RSZ-0051] Resized 706 instances: 119 up, 0 up match, 0 down, 587 VT
     4_cts_repair.log     [INFO RSZ-0049] Cloned 1 instances.
-    4_cts_repair.log     cts: 383 buffers on scan hops
-    4_cts_repair.log     [INFO RSZ-0032] Inserted 257 hold buffers.
-    5_route.log          [INFO RSZ-0040] Inserted 19 buffers.
-    5_route.log          [INFO RSZ-0051] Resized 756 instances: 135 up, 0 up match, 0 down, 621 VT
-    5_route.log          [INFO RSZ-0049] Cloned 8 instances.
-    5_route.log          [INFO RSZ-0032] Inserted 34 hold buffers.
-    5_route.log          [INFO RSZ-0051] Resized 157 instances: 3 up, 0 up match, 0 down, 154 VT
-    5_route.log          [INFO RSZ-0032] Inserted 19 hold buffers.
-    5_2_eco.log          [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+    4_cts_repair.log     cts: 411 buffers on scan hops
+    4_cts_repair.log     [INFO RSZ-0032] Inserted 268 hold buffers.
+    5_route.log          [INFO RSZ-0038] Inserted 200 buffers in 39 nets.
+    5_route.log          [INFO RSZ-0040] Inserted 14 buffers.
+    5_route.log          [INFO RSZ-0051] Resized 693 instances: 113 up, 0 up match, 0 down, 580 VT
+    5_route.log          [INFO RSZ-0049] Cloned 4 instances.
+    5_route.log          [INFO RSZ-0032] Inserted 50 hold buffers.
+    5_route.log          [INFO RSZ-0038] Inserted 14 buffers in 7 nets.
+    5_route.log          [INFO RSZ-0040] Inserted 2 buffers.
+    5_route.log          [INFO RSZ-0051] Resized 363 instances: 22 up, 0 up match, 0 down, 341 VT
+    5_route.log          [INFO RSZ-0032] Inserted 16 hold buffers.
+    5_2_eco.log          [INFO RSZ-0051] Resized 18 instances: 0 up, 0 up match, 0 down, 18 VT

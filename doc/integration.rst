@@ -6,7 +6,7 @@ core's L2 partition. The block is one hard macro of 128.628 by 203.31 um with it
 request ports on the west edge, its register port on the north edge and its scan ports on the
 south edge. Port behaviour is in the interface notes (doc/interface.rst), and the floorplan and
 clocking in the plan (doc/plan.rst). Every figure below comes from the build of the run recorded
-in runs/signoff-4.rst unless it names another run.
+in runs/signoff-5.rst unless it names another run.
 
 Views
 -----
@@ -183,7 +183,7 @@ IR drop
 
 The sign-off ``ir`` check gave the drops below at the power of the workload (167.3 mW at TT,
 154.1 mW of it the macros with 3 mW added to each). The first line comes from ``make ir-bumps``
-in the whole run of runs/signoff-4.rst, the others from the grid study of runs/grid-1.rst, which
+in the whole run of runs/signoff-5.rst, the others from the grid study of runs/grid-1.rst, which
 put this grid on the routed database of the earlier sign-off run. The VDD bumps stood at
 (25 + 50 i, 25 + 50 j) um and the VSS bumps at (50 i, 50 j) um in block coordinates, and the
 second line swaps the two. With each M9 pin fed along its whole length the drop is 0.81%.

@@ -1,5 +1,5 @@
 .. Written by scripts/port_table.py (make integration-tables) from the hand-off views and the model
-   check of the build of the run recorded in runs/signoff-4.rst.
+   check of the build of the run recorded in runs/signoff-5.rst.
 
 Ports
 ~~~~~
@@ -57,8 +57,8 @@ macros, whose only view is typical at every corner, so these figures are estimat
 ===========  ==============  ==============  ==============
 clock        SS              TT              FF
 ===========  ==============  ==============  ==============
-``clk``      213.5 to 403.8  160.1 to 295.6  129.6 to 232.7
-``reg_clk``  55.6 to 62.0    42.3 to 47.8    34.7 to 39.7
+``clk``      214.0 to 401.8  160.6 to 294.1  129.9 to 231.4
+``reg_clk``  55.4 to 62.1    42.3 to 48.0    34.7 to 39.9
 ===========  ==============  ==============  ==============
 
 Models against the flat netlist
@@ -72,44 +72,44 @@ output loaded with 5 fF on both sides. A range covers the bits of a bus.
 =====================  ===============  ===============  ===============  ===============  ==============
 ports                  figure           model SS         flat SS          model FF         flat FF
 =====================  ===============  ===============  ===============  ===============  ==============
-``pf_credit``          setup            94.5             117.7            38.2             50.7
-``pf_credit``          hold             97.9             121.5            60.6             76.4
-``pf_req_addr[45:0]``  latest output    390.4 to 412.0   395.4 to 417.9   227.1 to 241.4   231.8 to 246.6
-``pf_req_addr[45:0]``  earliest output  385.3 to 406.9   340.7 to 361.1   227.0 to 240.9   202.6 to 215.4
-``pf_req_hint[1:0]``   latest output    461.9            469.8            257.7            263.8
-``pf_req_hint[1:0]``   earliest output  453.4            406.1            257.6            231.8
-``pf_req_valid``       latest output    544.1            557.9            310.2            320.3
-``pf_req_valid``       earliest output  531.0            395.2            308.6            240.9
-``reg_ack``            latest output    247.4            245.3            132.9            132.8
-``reg_ack``            earliest output  230.0            179.9            126.7            100.4
-``reg_addr[11:0]``     setup            30.2 to 57.6     41.1 to 69.8     8.4 to 20.4      13.7 to 26.6
-``reg_addr[11:0]``     hold             -28.2 to -1.5    -24.3 to 1.1     -2.5 to 9.7      -0.2 to 11.5
-``reg_rdata[31:0]``    latest output    195.8 to 234.7   191.9 to 231.3   106.4 to 125.1   105.3 to 124.5
-``reg_rdata[31:0]``    earliest output  189.0 to 225.5   162.0 to 194.3   105.5 to 124.5   91.3 to 107.9
-``reg_req``            setup            149.9            166.4            75.0             83.6
-``reg_req``            hold             -51.5            -46.3            -21.9            -18.5
-``reg_rst_n``          setup            -10.7            -2.3             -10.3            -6.1
-``reg_rst_n``          hold             -                41.4             -                30.6
-``reg_wdata[31:0]``    setup            31.2 to 56.3     41.9 to 68.4     9.5 to 19.7      14.7 to 25.9
-``reg_wdata[31:0]``    hold             -26.9 to -2.9    -23.1 to -0.5    -1.9 to 8.3      0.4 to 9.9
-``reg_write``          setup            33.8             45.0             10.3             15.8
-``reg_write``          hold             -5.0             -2.5             7.9              9.7
-``rst_n``              setup            229.1            259.1            126.6            143.6
-``rst_n``              hold             -                186.4            -                108.9
-``scan_in[14:0]``      setup            -176.8 to -72.6  -147.8 to -50.0  -106.7 to -39.0  -96.6 to -25.3
-``scan_in[14:0]``      hold             119.0 to 219.6   134.9 to 243.8   66.4 to 131.1    77.0 to 141.6
-``scan_in[15]``        setup            1352.1           1369.4           1293.9           1304.7
-``scan_in[15]``        hold             -144.3           -134.0           -101.8           -94.4
-``scan_out[14:0]``     latest output    378.0 to 439.1   382.8 to 447.0   214.5 to 254.7   218.3 to 260.6
-``scan_out[14:0]``     earliest output  376.8 to 437.8   328.2 to 386.6   213.8 to 254.5   188.6 to 226.4
-``scan_out[15]``       latest output    1441.4           1447.1           1294.5           1299.2
-``scan_out[15]``       earliest output  380.3            337.3            229.2            205.7
-``tr_addr[45:0]``      setup            -149.0 to -94.3  -127.4 to -71.1  -101.4 to -71.7  -90.0 to -57.2
-``tr_addr[45:0]``      hold             159.4 to 185.5   172.9 to 197.9   112.5 to 124.5   120.8 to 132.2
-``tr_ready``           latest output    565.7            578.4            323.8            332.8
-``tr_ready``           earliest output  558.8            414.6            317.1            245.6
-``tr_type``            setup            -130.6           -108.0           -90.7            -78.6
-``tr_type``            hold             167.8            179.6            114.6            122.5
-``tr_valid``           setup            62.4             92.7             16.6             32.0
-``tr_valid``           hold             171.7            184.5            111.2            121.5
+``pf_credit``          setup            99.9             122.8            41.0             53.4
+``pf_credit``          hold             99.2             122.7            61.2             76.9
+``pf_req_addr[45:0]``  latest output    381.0 to 407.7   385.5 to 413.3   221.9 to 236.5   226.5 to 241.7
+``pf_req_addr[45:0]``  earliest output  376.0 to 400.3   332.6 to 355.7   221.7 to 236.2   197.3 to 211.1
+``pf_req_hint[1:0]``   latest output    453.8            461.2            254.7            260.6
+``pf_req_hint[1:0]``   earliest output  444.9            398.6            254.4            229.0
+``pf_req_valid``       latest output    536.7            550.2            306.4            316.3
+``pf_req_valid``       earliest output  523.8            389.2            304.7            237.6
+``reg_ack``            latest output    246.7            244.6            132.7            132.5
+``reg_ack``            earliest output  229.5            179.9            126.4            100.4
+``reg_addr[11:0]``     setup            30.4 to 57.7     41.2 to 69.9     8.4 to 20.4      13.8 to 26.7
+``reg_addr[11:0]``     hold             -28.3 to -1.6    -24.4 to 1.0     -2.6 to 9.7      -0.3 to 11.4
+``reg_rdata[31:0]``    latest output    195.6 to 234.1   191.6 to 230.6   106.4 to 124.8   105.4 to 124.3
+``reg_rdata[31:0]``    earliest output  188.8 to 224.8   161.8 to 193.6   105.6 to 124.4   91.3 to 107.7
+``reg_req``            setup            151.9            168.4            76.3             85.0
+``reg_req``            hold             -51.6            -46.4            -22.0            -18.6
+``reg_rst_n``          setup            -10.4            -2.1             -10.1            -5.9
+``reg_rst_n``          hold             -                41.1             -                30.5
+``reg_wdata[31:0]``    setup            31.3 to 56.4     42.0 to 68.6     9.5 to 19.8      14.8 to 26.0
+``reg_wdata[31:0]``    hold             -27.0 to -3.0    -23.2 to -0.6    -2.0 to 8.2      0.4 to 9.9
+``reg_write``          setup            33.9             45.2             10.3             15.9
+``reg_write``          hold             -5.2             -2.6             7.9              9.6
+``rst_n``              setup            232.3            262.0            127.5            144.3
+``rst_n``              hold             -                179.2            -                105.6
+``scan_in[14:0]``      setup            -172.8 to -89.4  -152.2 to -67.3  -109.8 to -56.4  -97.9 to -43.1
+``scan_in[14:0]``      hold             129.1 to 213.3   144.5 to 228.4   82.2 to 131.4    92.3 to 140.4
+``scan_in[15]``        setup            1342.4           1359.4           1286.0           1296.4
+``scan_in[15]``        hold             -136.0           -126.1           -93.8            -86.8
+``scan_out[14:0]``     latest output    377.6 to 518.9   382.3 to 529.8   214.1 to 294.8   217.9 to 302.7
+``scan_out[14:0]``     earliest output  376.3 to 513.2   327.8 to 461.1   213.5 to 293.3   188.3 to 264.2
+``scan_out[15]``       latest output    1420.3           1425.3           1274.7           1278.7
+``scan_out[15]``       earliest output  361.0            319.6            212.2            189.9
+``tr_addr[45:0]``      setup            -150.4 to -95.4  -127.3 to -72.3  -102.5 to -77.7  -90.0 to -65.2
+``tr_addr[45:0]``      hold             158.4 to 187.0   172.1 to 199.5   112.1 to 125.1   120.4 to 133.3
+``tr_ready``           latest output    559.2            571.5            320.6            329.4
+``tr_ready``           earliest output  552.8            415.3            313.6            245.3
+``tr_type``            setup            -129.7           -107.1           -89.9            -77.8
+``tr_type``            hold             166.9            178.7            113.8            121.7
+``tr_valid``           setup            64.6             94.5             17.2             32.3
+``tr_valid``           hold             164.7            177.3            108.2            118.3
 =====================  ===============  ===============  ===============  ===============  ==============

@@ -17,54 +17,54 @@ of the same run and `doc/l2pf_placed.png` its detailed placement.
 
 ## Targets and measured results
 
-Figures come from one `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` on commit 514506b:
-the flow ran from an empty build folder in a clean clone whose flow inputs equal those of
-commit 60ef88e (the RTL of 802d0e4 with the flow of 01dc218), then the hand-off views were committed in that clone and the
-sign-off run and the project's own checks ran on them (`runs/signoff-4.rst`, layout in
-`runs/route-4.rst`). Timing is from sign-off's own extraction at SS (0.63 V, 100 C), TT and
-FF, with 5% OCV, 10% on the macros (typical view only, so macro figures are estimates) and
-the 35 ps setup uncertainty.
+Figures come from one `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` on commit 453a4ea,
+whose flow inputs are those of commit 0643133 (the RTL of 802d0e4): SIGNOFF PASS, 29 checks
+passed, and every one of the project's own checks passed (`runs/signoff-5.rst`; the build and
+the closure of the three misses of the run before it in `runs/closure-1.rst`). Timing is from sign-off's own extraction at SS
+(0.63 V, 100 C), TT and FF, with 5% OCV, 10% on the macros (typical view only, so macro
+figures are estimates) and the 35 ps setup uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk` | 850 MHz (1.176 ns) at SS | setup +9.4 ps at SS after the ECO (+1.7 ps before it, 1 swap); +243.9 TT, +340.7 FF; hold +3.4 ps SS, +2.4 ps TT, +3.9 ps FF | `runs/route-4.rst`, `runs/signoff-4.rst` |
-| shift mode | 100 MHz on both clocks | setup +442.6 ps at SS; hold as in func | `runs/signoff-4.rst` |
-| port budgets and skew | port registers within 5% of the period of the mean | **missed**: 3 of 277 port registers, up to 94.3 ps at SS (the heads of restitched chains) | `runs/signoff-4.rst` |
-| clock and data slew | 60 ps at clock pins, 320 ps at data pins | **missed**: 61.2 ps at 4 clock pins (TT); 320.6 ps at SS and 337.2 ps at FF on one 100-load net | `runs/signoff-4.rst` |
-| training throughput | 1000 events per 1000 cycles | 1000 | bench `workload`, `runs/signoff-4.rst` |
-| training to request | at most 9 cycles | 8 | bench `latency`, `runs/signoff-4.rst` |
-| cells | about 47,000 (ceiling 94,000) | 50,620 synthesized; 55,084 routed instances without fill and taps | `doc/cell_report.rst`, `runs/signoff-4.rst` |
-| scan-hop hold buffers | (own measurement) | 383 at the tree, against 2,902 with the chains stitched before it | `runs/scan-restitch-1.rst`, `runs/route-4.rst` |
+| clock `clk` | 850 MHz (1.176 ns) at SS | setup +5.5 ps at SS after the ECO (-13.7 ps before it, 18 swaps); +236.1 TT, +340.1 FF; hold +18.9 ps SS, +10.4 ps TT, +5.0 ps FF | `runs/closure-1.rst`, `runs/signoff-5.rst` |
+| shift mode | 100 MHz on both clocks | setup +441.4 ps at SS; hold as in func | `runs/signoff-5.rst` |
+| port budgets and skew | port registers within 5% of the period of the mean | 42.0 ps at SS (limit 58.8), 0 of 277 port registers over | `runs/signoff-5.rst` |
+| clock and data slew | 60 ps at clock pins (TT), 320 ps at data pins | 47.3 ps at clock pins; 279.7 ps at data pins (SS) | `runs/signoff-5.rst` |
+| training throughput | 1000 events per 1000 cycles | 1000 | bench `workload`, `runs/signoff-5.rst` |
+| training to request | at most 9 cycles | 8 | bench `latency`, `runs/signoff-5.rst` |
+| cells | about 47,000 (ceiling 94,000) | 50,620 synthesized; 55,351 routed instances without fill and taps | `doc/cell_report.rst`, `runs/signoff-5.rst` |
+| scan-hop hold buffers | (own measurement) | 411 at the tree, against 2,902 with the chains stitched before it | `runs/scan-restitch-1.rst`, `runs/closure-1.rst` |
 | issue slots | 16 to 24, planned 20 | 18 | `runs/synthesis.rst` |
 | excluded cells | 0 | 0 in the synthesized, placed and final netlists and the routed database | `doc/cell_report.rst` |
-| SLVT share | at most 28% of instances | 11.8% synthesized, 7.7% routed (1 cell swapped by the ECO) | `doc/cell_report.rst` |
-| outline | near 1.6:1 at 52%; die at most 26,200 um2 | 124.3 x 199.0 um core, 1.60:1, die 26,151 um2, 50.0% routed | `runs/signoff-4.rst` |
-| northeast keep-out | 15 x 15 um, no cells, no M1 to M4 | floorplan check passes on the routed database and the abstract | `runs/signoff-4.rst` |
-| signal layers | M1 to M7, power M8 and M9 | routed on M2 to M7 (M1 pins), 0 violations, 402,856 um of wire | `runs/signoff-4.rst` |
-| static IR drop | 2.5% per rail at 3 mW per macro | VDD 1.50%, VSS 1.47% with 16 um bumps 50 um apart per rail (`make ir-bumps`); 0.81% with each M9 pin fed along its length | `runs/grid-1.rst`, `runs/signoff-4.rst` |
-| power | (own measurement) | 167.3 mW at TT on the workload, 154.1 mW of it the macros | `runs/signoff-4.rst` |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `runs/mutants-4.rst`, `runs/signoff-4.rst` |
-| coverage | 90% lines and branches | 99.3% lines, 99.2% branches | `runs/signoff-4.rst` |
+| SLVT share | at most 28% of instances | 11.8% synthesized, 8.1% routed (18 cells swapped by the ECO) | `doc/cell_report.rst` |
+| outline | near 1.6:1 at 52%; die at most 26,200 um2 | 124.3 x 199.0 um core, 1.60:1, die 26,151 um2, 50.2% routed | `runs/signoff-5.rst` |
+| northeast keep-out | 15 x 15 um, no cells, no M1 to M4 | floorplan check passes on the routed database and the abstract | `runs/signoff-5.rst` |
+| signal layers | M1 to M7, power M8 and M9 | routed on M2 to M7 (M1 pins), 0 violations, 403,825 um of wire | `runs/signoff-5.rst` |
+| static IR drop | 2.5% per rail at 3 mW per macro | VDD 1.50%, VSS 1.47% with 16 um bumps 50 um apart per rail (`make ir-bumps`); 0.81% with each M9 pin fed along its length | `runs/grid-1.rst`, `runs/signoff-5.rst` |
+| power | (own measurement) | 167.3 mW at TT on the workload, 154.1 mW of it the macros | `runs/signoff-5.rst` |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `runs/mutants-4.rst`, `runs/signoff-5.rst` |
+| coverage | 90% lines and branches | 99.3% lines, 99.2% branches | `runs/signoff-5.rst` |
 
 ## State
 
-The block is not signed off at this commit. The whole run ended SIGNOFF FAIL with 27 checks
-passed and two failed, `clocks` and `electrical`, whose items stand in `signoff/pending`. An
-earlier build of the same RTL, with the old grid and chains, signed off (`runs/signoff-3.rst`,
-commit 36859fc), but that database needs each M9 pin fed along its length, which no top can do.
+The block is signed off on the build named above: SIGNOFF PASS with nothing pending, and
+every own check passed. Release 1.0 is not cut at this commit: `make release` has not yet run
+from a clean clone of it.
 
 Closed:
 - specification (`doc/plan.rst`, `doc/interface.rst`), integration notes, design review table
-  with the findings after the first sign-off (DR-19 to DR-22)
+  with the findings after the first sign-off (DR-19 to DR-25)
 - RTL with all 20 macros and 18 slots, reference model, replay cases, self-checking bench with
   12 runs in sign-off and a long counters run outside it; coverage and mutants in CI
 - a supply grid that a top can feed at bumps: M8 and M9 at the deck's largest width, 2.0 um
   every 6.0 um; `make ir-bumps` holds the drop at 16 um bumps 50 um apart to 2.5% in
   `make signoff` (`runs/grid-1.rst`)
-- scan chains stitched again after the tree by clock net and arrival: scan-hop hold buffers
-  from 2,902 to 383, scan shift simulation of the final netlist 16 of 16
-- setup at SS met on the routed and extracted database before the ECO (+1.7 ps), after a
-  second repair that follows the legalization of the first (`runs/route-4.rst`)
+- scan chains stitched again after the tree by clock net and arrival, with each chain's first
+  and last flop within 20 ps of the mean arrival: scan-hop hold buffers from 2,902 to 411,
+  port skew 42.0 ps, scan shift simulation of the final netlist 16 of 16
+- clock leaves whose slew is estimated high get a stronger buffer; a fanout limit in the route
+  session splits the nets of about 100 loads whose routed wire broke the slew limit
+  (`runs/closure-1.rst`)
 - hand-off views: LEF abstract and timing models at SS, TT and FF committed in `views/` and
   held equal to the built ones by sign-off's `rebuilt` check; flat netlist, SPEF per corner,
   SDC by mode and GDS built by `make views`; the models checked against the flat netlist
@@ -74,20 +74,16 @@ Closed:
 - `make release`: the whole flow, the sign-off run with the release bars and every own check
 
 Open:
-- `clocks`: three restitched chains start on flops that the useful skew delayed, and scan_in
-  makes a chain's head a port register, 94.3 ps from the mean against 58.8 ps. The restitch
-  should take heads and tails near the mean arrival.
-- `clocks`: 61.2 ps of clock slew at four clock pins at TT, against 60 ps (56.0 ps on the
-  signed-off run with the same tree).
-- `electrical`: one net of 100 loads reaches 320.6 ps of slew at SS and 337.2 ps at FF, against
-  320 ps. The ECO swaps Vt for setup only.
-- release 1.0: `make release` was not run from a clean clone, since the block is not signed off;
-  `views/` and `runs/signoff.csv` come from the run above
+- setup at SS is met only after the ECO: -13.7 ps before it on the release build, on the
+  update of the link sets' valid bits, whose set decode runs through the fanout buffers
+  (+1.7 ps before the ECO on signoff-4, +4.3 ps on trial-c). The link update in T is the
+  longest path; its set read should move to S with a bypass from T
+- the clock-pin slew rests on the routing of the upsized leaves: 47.3 ps here, 63.9 ps on a
+  trial with other wires. Splitting such leaves (70960c7, trial-c in `runs/closure-1.rst`) is
+  not in the release build
 - the precomputed slot and filter gate enables (`runs/enable-1.rst`) passed the bench and
-  mutants but are not in this build; the slot gates keep 9.4 ps of gating setup at SS on it, with 10
-  gating checks under 5% of the period (`make clock-gate-report`, `runs/clock-gates-1.rst`)
-- the link update in T is the longest path: +1.7 ps before the ECO here, -21.4 ps on another
-  placement (`runs/route-4.rst`); its set read should move to S with a bypass from T
+  mutants but are not in this build; the slot gates keep 23.7 ps of gating setup at SS on it,
+  with 5 gating checks under 5% of the period (`make clock-gate-report`)
 - the early lookup compares that gave the tag read address +60.9 ps were reverted, because the
   link update then missed (`runs/setup-1.rst`)
 - `crossings` takes the raw `rst_n` gating of the training and request handshakes on its written
@@ -130,8 +126,8 @@ the whole `signoff run signoff/l2pf.toml` and the project's own checks on the ro
 the routed database, floorplan and abstract check, clock skew and insertion report and
 clock-gate report at SS and FF, scan shift simulation of the final netlist, reset simulation,
 timing-model check). It runs them all and fails at the end if one failed. At eight threads on
-a shared machine the stages took 77 minutes and the sign-off run 15 minutes
-(`runs/route-4.rst`, `runs/signoff-4.rst`). `make release` does the same from a clean
+a shared machine the stages took about 80 minutes and the sign-off run with the own checks 35
+minutes (`runs/signoff-5.rst`, `runs/release-1.rst`). `make release` does the same from a clean
 checkout with the release bars and fails on any local change.
 
 | target | does |
