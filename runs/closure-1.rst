@@ -4,7 +4,7 @@ Closure of the three misses of signoff-4
 ``signoff-4.rst`` ended SIGNOFF FAIL on three items: the port skew of three scan-chain heads
 (94.3 ps against 58.8 ps at SS), the clock-pin slew of four pins of one leaf (61.2 ps against
 60 ps at TT) and the slew of one net of 100 loads (320.6 ps at SS, 337.2 ps at FF, against
-320 ps). This record holds the three trial builds that followed, each at eight threads. The
+320 ps). This record holds the three trial builds that followed, each routed at eight threads. The
 RTL is that of 802d0e4 throughout.
 
 ========  ===========================================  =========================================
@@ -60,7 +60,8 @@ read 71.1 ps at SS routed (16.8 fF of wire). trial-b has the same tree and other
 and read 47.3 ps at TT. The wire of a wide leaf sets most of its slew, so trial-c splits each
 such leaf in two along its longer side: the estimates fell from 45.7 to 72.1 ps to 24.5 to
 46.1 ps (``4_cts.log``). trial-c had not been routed and judged when the release build had to
-start, so the release keeps the upsized leaves of trial-b.
+start, so the release keeps the upsized leaves of trial-b. trial-c was judged later (below):
+48.0 ps at TT.
 
 Data slew: fanout at route
 --------------------------
@@ -81,43 +82,50 @@ violation, and sign-off found none.
 Setup and hold
 --------------
 
-=================================  ===============  ===============  ===============
-figure (flow, SS unless named)     signoff-4        trial-a          trial-b
-=================================  ===============  ===============  ===============
-setup after the tree               +10.10 ps        +7.54 ps         +7.54 ps
-setup at global route              -44.47 ps        -51.33 ps        -51.33 ps
-after the first repair             -1.36 ps         -22.87 ps        -11.02 ps
-after the second repair            +3.53 ps         +2.37 ps         +15.83 ps
-routed and extracted, before ECO   +1.70 ps         -6.10 ps         -13.68 ps
-after the ECO (swaps)              +9.41 ps (1)     +0.84 ps (18)    +5.53 ps (18)
-hold, routed (SS, FF)              +7.69, +9.37 ps  +14.38, +7.07    +16.28, +8.71
-=================================  ===============  ===============  ===============
+=================================  ===============  ===============  ===============  ===============
+figure (flow, SS unless named)     signoff-4        trial-a          trial-b          trial-c
+=================================  ===============  ===============  ===============  ===============
+setup after the tree               +10.10 ps        +7.54 ps         +7.54 ps         +8.84 ps
+scan-hop buffers at the tree       383              411              411              418
+setup at global route              -44.47 ps        -51.33 ps        -51.33 ps        -43.21 ps
+after the first repair             -1.36 ps         -22.87 ps        -11.02 ps        -15.85 ps
+after the second repair            +3.53 ps         +2.37 ps         +15.83 ps        +3.04 ps
+routed and extracted, before ECO   +1.70 ps         -6.10 ps         -13.68 ps        +4.25 ps
+after the ECO (swaps)              +9.41 ps (1)     +0.84 ps (18)    +5.53 ps (18)    +6.58 ps (1)
+hold, routed (SS, FF)              +7.69, +9.37 ps  +14.38, +7.07    +16.28, +8.71    +3.41, +3.89
+=================================  ===============  ===============  ===============  ===============
 
 The routed setup of trial-b lies 29.5 ps below its global-route figure, on the update of the
 link sets' valid bits from ``u_table.far_set[0]_reg`` (-13.7 ps, four endpoints), whose set
 decode now runs through the fanout buffers. The ECO's 18 swaps to SLVT took it to +5.53 ps.
-The aim of the closure issue, setup met before the ECO, is met on signoff-4 but not on these
-builds: the link update in T is still the longest path, and its set read should move to S.
+The aim of the closure issue, setup met before the ECO, is met on signoff-4 and trial-c but
+not on trial-a and trial-b: the figure moves by 18 ps between builds that differ only in the
+clock leaves or the fanout buffers, and the link update in T stays the longest path; its set
+read should move to S.
 
 Sign-off of the trial builds
 ----------------------------
 
-=================  ==========================  ==========================================
-figure             trial-a                     trial-b
-=================  ==========================  ==========================================
-verdict            FAIL: clocks (slew 63.9 ps  FAIL only on the three pending rows, under
-                   at TT), electrical (slew    which nothing failed any more
-                   345.1 ps at FF)
-setup SS           +0.8 ps                     +5.5 ps
-hold SS, TT, FF    +16.6, +8.7, +4.1 ps        +18.9, +10.4, +5.0 ps
-shift setup SS     +441.3 ps                   +441.4 ps
-port skew SS       42.4 ps                     42.0 ps
-clock-pin slew TT  63.9 ps                     47.3 ps
-instances          55,133                      55,351
-cell area          7,555.1 um2                 7,605.1 um2
-utilization        49.99%                      50.19%
-wire, vias         403,076 um, 629,589         403,825 um, 631,564
-=================  ==========================  ==========================================
+=================  =====================  =====================  =====================
+figure             trial-a                trial-b                trial-c
+=================  =====================  =====================  =====================
+verdict            FAIL: clock slew       FAIL only on the       FAIL only on the
+                   63.9 ps (TT), data     three pending rows,    three pending rows,
+                   slew 345.1 ps (FF)     under which nothing    under which nothing
+                                          failed any more        failed any more
+setup SS           +0.8 ps                +5.5 ps                +6.6 ps
+hold SS, TT, FF    +16.6, +8.7, +4.1 ps   +18.9, +10.4, +5.0 ps  +3.4, +2.2, +3.9 ps
+port skew SS       42.4 ps                42.0 ps                46.6 ps
+clock-pin slew TT  63.9 ps                47.3 ps                48.0 ps
+instances          55,133                 55,351                 55,405
+cell area          7,555.1 um2            7,605.1 um2            7,611.4 um2
+utilization        49.99%                 50.19%                 50.21%
+wire, vias         403,076 um, 629,589    403,825 um, 631,564    404,164 um, 632,764
+=================  =====================  =====================  =====================
 
-The project's own checks ran on trial-a and all passed (``ir-bumps`` VDD 1.50%, VSS 1.47%);
-on trial-b they ran in the whole run of ``signoff-5.rst``.
+trial-c's sign-off run ran at four cores beside the release run, on the clone of 70960c7,
+whose ``signoff/pending`` still held the three rows; its own checks were not run. The project's
+own checks ran on trial-a and all passed (``ir-bumps`` VDD 1.50%, VSS 1.47%); on trial-b they
+ran in the whole run of ``signoff-5.rst``. trial-c meets setup before the ECO and has the leaf
+split that does not rest on routing, but its hold is 2 to 6 ps lower than trial-b's at every
+corner, and it was judged after the release run had started on trial-b's flow.

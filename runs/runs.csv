@@ -32,3 +32,7 @@ views-1,2026-12-20,802d0e4 (database of signoff-3d),timing-model check at SS and
 merged-2,2026-12-20,59e416d (enables; early compares reverted),detailed route and ECO,-21.35 (extracted; -20.30 after 150 swaps),-0.873,+9.26 (FF),0,0,,12383 (with macros),50,clean clone at 12 threads; first repair after global route -7.41 then -41.62 after its legalization; link update in T with SLVT cells; ir-bumps on it 1.51% and 1.47%; records runs/route-4.rst
 cand-b,2026-12-20,01dc218 (merged-2 with the second repair),detailed route (stopped),-11.86 (global route),-0.113,+15.00 (FF),,,,,,second repair after the legalization took global-route setup from -41.62 to -11.86; stopped in detailed routing to free the machine; records runs/route-4.rst
 signoff-4,2026-12-20,802d0e4 (flow 01dc218; views 514506b),make signoff,+9.41 (+1.70 before the ECO),0,+2.4 (TT),0,0,55084,7553.5 (cells),50.0,SIGNOFF FAIL on clocks (port skew 94.3 ps of 3 chain heads; clock slew 61.2 ps) and electrical (slew 320.6 ps on one net); 27 passed; ir-bumps 1.50% and 1.47%; scan-hop buffers 383; records runs/route-4.rst and runs/signoff-4.rst
+trial-a,2026-12-21,802d0e4 (flow of 0643133 without the fanout limit),make signoff (own checks too),+0.84 (-6.10 before the ECO),0,+4.1 (FF),0,0,55133,7555.1 (cells),50.0,SIGNOFF FAIL on clock slew 63.9 ps (TT) and data slew 345.1 ps (FF); port skew 42.4 ps passes; own checks all pass; records runs/closure-1.rst
+trial-b,2026-12-21,802d0e4 (flow of 0643133),make views; sign-off run,+5.53 (-13.68 before the ECO),0,+5.0 (FF),0,0,55351,7605.1 (cells),50.2,fanout limit 64 at route (200 buffers on 39 nets); only the three stale pending rows failed; the release build; records runs/closure-1.rst
+signoff-5,2026-12-21,802d0e4 (flow 0643133; views 453a4ea),make signoff,+5.5 (-13.7 before the ECO),0,+5.0 (FF),0,0,55351,7605.1 (cells),50.2,SIGNOFF PASS 29 passed; every own check passed; port skew 42.0 ps; clock slew 47.3 ps; ir-bumps 1.50% and 1.47%; 411 scan-hop buffers; records runs/signoff-5.rst
+trial-c,2026-12-21,802d0e4 (flow of 70960c7: leaves split),make views; sign-off run,+6.58 (+4.25 before the ECO),0,+2.2 (TT),0,0,55405,7611.4 (cells),50.2,from an empty build folder; only the three stale pending rows failed; clock slew 48.0 ps; port skew 46.6 ps; not the release build; records runs/closure-1.rst
