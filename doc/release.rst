@@ -11,13 +11,20 @@ bad-input cases of the hand-off checks, and fails at the end if any of them fail
 State
 -----
 
-Release 1.0 has not been cut. The release bars allow nothing open, and the last whole run
-(runs/signoff-4.rst, commit 514506b) ended SIGNOFF FAIL on three items that stand in
-``signoff/pending``: the port skew of three scan-chain heads, 1.2 ps of clock slew at four clock
-pins and the data slew of one 100-load net. The release bars also compare the run's figures
-with ``runs/signoff.csv``. The command refuses ``--record`` together with ``--release``, so the
-record comes from an earlier whole run of the same flow inputs (``make signoff
-SIGNOFF_FLAGS=--record``), committed before the release.
+Release 1.0 is commit 26639bc (tag ``v1.0`` where tags reach the repository). Its release run
+(runs/release-1.rst) built every stage from an empty build folder in a clean clone at eight
+threads, and ended::
+
+    SIGNOFF PASS l2pf: 30 passed; not applicable: frozen, antenna, levels, faults
+    release-checks: every check passed
+
+Nothing is open in ``signoff/pending``. The views that the run built equal the committed
+``views/``.
+
+The release bars compare the run's figures with ``runs/signoff.csv``, and the command refuses
+``--record`` together with ``--release``. The record therefore comes from the earlier whole run
+``runs/signoff-5.rst`` on the same flow inputs (commit 36c2b6e), and the release run must rebuild
+the same database to stay within 2% of it.
 
 Contents
 --------
@@ -32,18 +39,20 @@ Contents
 - the cell-list script and the cell and Vt report (doc/cell_report.rst)
 - the plan, interface notes, integration notes, verification notes and design review
 
-Figures of the candidate
-------------------------
+Figures
+-------
 
 =============================  =====================  ========================================
-figure                         specification          runs/signoff-4.rst
+figure                         specification          runs/release-1.rst
 =============================  =====================  ========================================
-setup WNS at SS, func          0 or more              +9.4 ps (+1.7 ps before the ECO)
-hold WNS, func                 0 or more              +2.4 ps (TT), +3.9 ps (FF)
-port skew at SS                at most 58.8 ps        94.3 ps (3 of 277 port registers)
-clock-pin slew                 at most 60 ps          61.2 ps at TT
-instances                      about 47,000           see doc/cell_report.rst
+setup WNS at SS, func          0 or more              +5.5 ps (-13.7 ps before the ECO)
+hold WNS, func                 0 or more              +18.9 ps (SS), +10.4 ps (TT), +5.0 ps (FF)
+port skew at SS                at most 58.8 ps        42.0 ps (0 of 277 port registers over)
+clock-pin slew at TT           at most 60 ps          47.3 ps
+data slew                      at most 320 ps         279.7 ps (SS)
+instances                      about 47,000           50,620 synthesized, 55,351 routed
 excluded cells                 0                      0
+SLVT share                     at most 28%            8.1% routed
 static IR drop at bumps        at most 2.5%           1.50% VDD, 1.47% VSS
 training to request            at most 9 cycles       8
 training events per kcycle     at least 1000          1000
@@ -52,6 +61,12 @@ training events per kcycle     at least 1000          1000
 Known limits
 ------------
 
+- Setup at SS is met after the ECO's 18 Vt swaps; before them the routed database read
+  -13.7 ps on the update of the link sets' valid bits (runs/closure-1.rst).
+- The clock-pin slew of the 16 upsized leaves rests on their routing (63.9 ps on a trial with
+  other wires, runs/closure-1.rst).
+- Five clock-gate enables have less than 5% of the period of gating setup at SS, the worst
+  23.7 ps (``make clock-gate-report``).
 - The timing models are optimistic at the ports: setup and hold carry no OCV derate, and each
   output has only its latest clock-to-output arc (runs/views-1.rst). The top signs off its
   boundary with the flat netlist and SPEF.

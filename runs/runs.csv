@@ -36,3 +36,4 @@ trial-a,2026-12-21,802d0e4 (flow of 0643133 without the fanout limit),make signo
 trial-b,2026-12-21,802d0e4 (flow of 0643133),make views; sign-off run,+5.53 (-13.68 before the ECO),0,+5.0 (FF),0,0,55351,7605.1 (cells),50.2,fanout limit 64 at route (200 buffers on 39 nets); only the three stale pending rows failed; the release build; records runs/closure-1.rst
 signoff-5,2026-12-21,802d0e4 (flow 0643133; views 453a4ea),make signoff,+5.5 (-13.7 before the ECO),0,+5.0 (FF),0,0,55351,7605.1 (cells),50.2,SIGNOFF PASS 29 passed; every own check passed; port skew 42.0 ps; clock slew 47.3 ps; ir-bumps 1.50% and 1.47%; 411 scan-hop buffers; records runs/signoff-5.rst
 trial-c,2026-12-21,802d0e4 (flow of 70960c7: leaves split),make views; sign-off run,+6.58 (+4.25 before the ECO),0,+2.2 (TT),0,0,55405,7611.4 (cells),50.2,from an empty build folder; only the three stale pending rows failed; clock slew 48.0 ps; port skew 46.6 ps; not the release build; records runs/closure-1.rst
+release-1,2026-12-21,802d0e4 (release commit 26639bc),make release,+5.5 (-13.7 before the ECO),0,+5.0 (FF),0,0,55351,7605.1 (cells),50.2,from an empty build folder in a clean clone at eight threads; SIGNOFF PASS with --release 30 passed (record 19 of 19); every own check and both bad-input cases passed; views equal to the committed ones; records runs/release-1.rst

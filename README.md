@@ -22,7 +22,8 @@ whose flow inputs are those of commit 0643133 (the RTL of 802d0e4): SIGNOFF PASS
 passed, and every one of the project's own checks passed (`runs/signoff-5.rst`; the build and
 the closure of the three misses of the run before it in `runs/closure-1.rst`). Timing is from sign-off's own extraction at SS
 (0.63 V, 100 C), TT and FF, with 5% OCV, 10% on the macros (typical view only, so macro
-figures are estimates) and the 35 ps setup uncertainty.
+figures are estimates) and the 35 ps setup uncertainty. The release run of commit 26639bc
+rebuilt the same database and repeated these figures (`runs/release-1.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -47,9 +48,12 @@ figures are estimates) and the 35 ps setup uncertainty.
 
 ## State
 
-The block is signed off on the build named above: SIGNOFF PASS with nothing pending, and
-every own check passed. Release 1.0 is not cut at this commit: `make release` has not yet run
-from a clean clone of it.
+The block is signed off. Release 1.0 is commit 26639bc (tag `v1.0` where tags reach the
+repository): its release run built every stage from an empty build folder in a clean clone at
+eight threads, and `signoff run signoff/l2pf.toml --release` ended SIGNOFF PASS with 30 checks
+passed, nothing pending and its figures equal to those of `runs/signoff-5.rst`; every own check
+and the bad-input cases of the hand-off checks passed (`runs/release-1.rst`, `doc/release.rst`).
+Later commits change only documents and run records.
 
 Closed:
 - specification (`doc/plan.rst`, `doc/interface.rst`), integration notes, design review table
@@ -71,7 +75,8 @@ Closed:
   (`make timing-model-check`, `runs/views-1.rst`)
 - cell-list script in the plan (Cell list) and the cell and Vt report (`doc/cell_report.rst`)
 - clock-gate report at SS and FF (`make clock-gate-report`, `runs/clock-gates-1.rst`)
-- `make release`: the whole flow, the sign-off run with the release bars and every own check
+- `make release`: the whole flow, the sign-off run with the release bars and every own check;
+  release 1.0 cut on commit 26639bc (`runs/release-1.rst`)
 
 Open:
 - setup at SS is met only after the ECO: -13.7 ps before it on the release build, on the
@@ -79,8 +84,9 @@ Open:
   (+1.7 ps before the ECO on signoff-4, +4.3 ps on trial-c). The link update in T is the
   longest path; its set read should move to S with a bypass from T
 - the clock-pin slew rests on the routing of the upsized leaves: 47.3 ps here, 63.9 ps on a
-  trial with other wires. Splitting such leaves (70960c7, trial-c in `runs/closure-1.rst`) is
-  not in the release build
+  trial with other wires. Splitting such leaves (70960c7) passed sign-off on trial-c (48.0 ps,
+  setup +4.3 ps before the ECO, hold 2 to 6 ps lower; `runs/closure-1.rst`) but is not in the
+  release build, and its own checks were not run
 - the precomputed slot and filter gate enables (`runs/enable-1.rst`) passed the bench and
   mutants but are not in this build; the slot gates keep 23.7 ps of gating setup at SS on it,
   with 5 gating checks under 5% of the period (`make clock-gate-report`)
