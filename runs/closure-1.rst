@@ -98,7 +98,7 @@ hold, routed (SS, FF)              +7.69, +9.37 ps  +14.38, +7.07    +16.28, +8.
 The routed setup of trial-b lies 29.5 ps below its global-route figure, on the update of the
 link sets' valid bits from ``u_table.far_set[0]_reg`` (-13.7 ps, four endpoints), whose set
 decode now runs through the fanout buffers. The ECO's 18 swaps to SLVT took it to +5.53 ps.
-The aim of the closure issue, setup met before the ECO, is met on signoff-4 and trial-c but
+Setup met before the ECO, the aim of the closure work, holds on signoff-4 and trial-c but
 not on trial-a and trial-b: the figure moves by 18 ps between builds that differ only in the
 clock leaves or the fanout buffers, and the link update in T stays the longest path; its set
 read should move to S.
