@@ -53,9 +53,11 @@ module l2pf_filter (
     for (group = 0; group < GROUPS; group = group + 1) begin : g_group
       wire group_clk;
 
+      // The gate opens for any candidate while the write pointer is in this group, ahead of the
+      // duplicate compare, so its enable starts near flops. Each entry still loads on its own select.
       l2pf_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (|write_select[group*GROUP_SIZE +: GROUP_SIZE]),
+        .enable      (candidate & (write_pointer[4:2] == group)),
         .test_enable (scan_en),
         .gated_clk   (group_clk)
       );

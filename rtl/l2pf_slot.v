@@ -16,6 +16,7 @@ module l2pf_slot (
   input  wire        train_unconfirmed,
   input  wire        keep_allowed,
   input  wire        allocate,
+  input  wire        candidate,
   input  wire        clear_referenced,
   input  wire [45:0] anchor_address,
   input  wire        anchor_stop,
@@ -40,6 +41,7 @@ module l2pf_slot (
   input  wire        issue_en,
   input  wire        cross_region,
 
+  output reg         valid,
   output wire        holds,
   output wire        free,
   output wire        eligible,
@@ -48,7 +50,6 @@ module l2pf_slot (
   output reg         hint
 );
 
-  reg        valid;
   reg  [8:0] id;
   reg  [7:0] s0;
   reg  [7:0] t0;
@@ -64,12 +65,14 @@ module l2pf_slot (
   reg        dir;
   reg        stop;
 
+  wire        id_hit;
   wire        victim_hit;
   wire        old_hit;
   wire        kept;
   wire        lead_down;
   wire        anchor;
   wire        drop;
+  wire        touched;
   wire        update;
   wire        slot_clk;
 
@@ -87,10 +90,11 @@ module l2pf_slot (
   wire        rel_ahead;
 
   // SLOT STAGE MATCH
+  assign id_hit = valid & (id == u_id);
   assign victim_hit = victim_check & valid & (id == victim_id);
   assign old_hit = migrate_check & valid & (id == old_id);
   assign kept = valid & ~victim_hit;
-  assign holds = kept & (old_hit | (id == u_id));
+  assign holds = kept & (old_hit | id_hit);
   assign free = ~kept;
 
   assign lead_down = train_confirmed & holds & keep_allowed & (lead != 4'd0);
@@ -140,7 +144,11 @@ module l2pf_slot (
   assign eligible = valid & ~stop & (lead < prefetch_distance) & issue_en & (rel_zero | (cross_region & rel_ahead));
 
   // CLOCK GATE
-  assign update = reset | clear | anchor | victim_hit | old_hit | lead_down | drop | grant | clear_referenced;
+  // The gate opens for the slot that an allocation would take whether or not another slot holds
+  // the stream, because the exact choice waits for the id compares of every slot and is too late
+  // for the gate. The extra edge loads nothing, since every register below holds without an update.
+  assign touched = (train_confirmed | train_unconfirmed) & id_hit;
+  assign update = reset | clear | grant | victim_hit | old_hit | touched | (train_confirmed & candidate);
 
   l2pf_clock_gate u_clock_gate (
     .clk         (clk),
@@ -153,10 +161,8 @@ module l2pf_slot (
   always @(posedge slot_clk) begin
     if (reset || clear) begin
       valid <= 1'b0;
-      referenced <= 1'b0;
     end else begin
       valid <= anchor | (kept & ~drop);
-      referenced <= anchor | lead_down | (referenced & kept & ~drop & ~clear_referenced);
     end
 
     if (anchor || old_hit) begin
@@ -192,6 +198,16 @@ module l2pf_slot (
 
     if (anchor || lead_down) begin
       hint <= hint_value;
+    end
+  end
+
+  // REFERENCED BIT
+  // Clocked freely, since its clear comes from the slot choice and would hold every gate open.
+  always @(posedge clk) begin
+    if (reset || clear) begin
+      referenced <= 1'b0;
+    end else begin
+      referenced <= anchor | lead_down | (referenced & kept & ~drop & ~clear_referenced);
     end
   end
 

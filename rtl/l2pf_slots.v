@@ -62,6 +62,7 @@ module l2pf_slots #(
   wire [1:0]           anchor_count;
   wire [7:0]           anchor_stride;
 
+  wire [NUM_SLOTS-1:0] live;
   wire [NUM_SLOTS-1:0] holds;
   wire [NUM_SLOTS-1:0] free;
   wire [NUM_SLOTS-1:0] referenced;
@@ -70,11 +71,15 @@ module l2pf_slots #(
   wire                 grant_valid;
   reg  [NUM_SLOTS-1:0] free_below;
   reg  [NUM_SLOTS-1:0] unreferenced_below;
+  reg  [NUM_SLOTS-1:0] unused_below;
   wire [NUM_SLOTS-1:0] lowest_free;
   wire [NUM_SLOTS-1:0] lowest_unreferenced;
+  wire [NUM_SLOTS-1:0] lowest_unused;
   wire [NUM_SLOTS-1:0] allocate;
+  wire [NUM_SLOTS-1:0] candidate;
   wire                 any_holds;
   wire                 any_free;
+  wire                 any_unused;
   wire                 needs_slot;
   wire                 clear_referenced;
   wire [45:0]          next_address [0:NUM_SLOTS-1];
@@ -140,6 +145,20 @@ module l2pf_slots #(
   assign allocate = needs_slot ? (any_free ? lowest_free : lowest_unreferenced) : {NUM_SLOTS{1'b0}};
   assign clear_referenced = needs_slot & ~any_free & (&referenced);
 
+  // GATE CANDIDATE
+  // The same choice from the slot flops alone, before the id compares. A slot that a victim id
+  // frees opens its own gate, so the allocated slot is always this one or the victim's.
+  always @(*) begin
+    unused_below[0] = 1'b0;
+    for (i = 1; i < NUM_SLOTS; i = i + 1) begin
+      unused_below[i] = unused_below[i-1] | ~live[i-1];
+    end
+  end
+
+  assign any_unused = ~&live;
+  assign lowest_unused = ~live & ~unused_below;
+  assign candidate = any_unused ? lowest_unused : lowest_unreferenced;
+
   // SLOTS
   genvar slot;
   generate
@@ -159,6 +178,7 @@ module l2pf_slots #(
         .train_unconfirmed (train_unconfirmed),
         .keep_allowed      (keep_allowed),
         .allocate          (allocate[slot]),
+        .candidate         (candidate[slot]),
         .clear_referenced  (clear_referenced),
         .anchor_address    (anchor_sum[45:0]),
         .anchor_stop       (anchor_sum[46]),
@@ -178,6 +198,7 @@ module l2pf_slots #(
         .prefetch_distance (prefetch_distance),
         .issue_en          (issue_en),
         .cross_region      (cross_region),
+        .valid             (live[slot]),
         .holds             (holds[slot]),
         .free              (free[slot]),
         .eligible          (eligible[slot]),
