@@ -194,6 +194,9 @@ module l2pf_table (
   reg  [5:0]  m_set_minus;
   reg  [5:0]  m_set_plus2;
   reg  [5:0]  m_set_minus2;
+  reg  [2:0]  m_set_equal;       // set of S, T, U equals the set in M
+  reg  [2:0]  m_region_equal;    // region of S, T, U equals the region in M
+  reg  [7:0]  m_valid_ways;      // valid bits of the set in M
 
   reg         s_valid;
   reg  [1:0]  s_kind;
@@ -226,6 +229,10 @@ module l2pf_table (
   reg  [5:0]  t_set_minus2;
   reg         t_region_top;
   reg         t_region_bottom;
+  wire [15:0] t_read_valid;
+  wire [15:0] t_read_dir;
+  wire [47:0] t_read_way;
+  wire [11:0] t_read_plru;
 
   reg  [63:0] u_state;
   reg  [3:0]  u_plus_links;
@@ -289,7 +296,6 @@ module l2pf_table (
   wire [39:0] m_region = m_addr[45:6];
   wire        m_lookup = m_valid && !m_drop;
 
-  wire [7:0] m_valid_ways = stream_valid[{m_set, 3'b000} +: 8];
   wire [6:0] m_plru = stream_plru[m_set * 7 +: 7];
 
   wire [7:0] tag_equal;
@@ -304,12 +310,12 @@ module l2pf_table (
   // M STAGE: TAG BYPASS
   // Tags are written at the end of T and a read on that edge returns the old word,
   // so the allocations of the events in S, T and U override the macro, newest first.
-  wire [7:0] bypass_s = {8{s_valid && s_kind[1] && (s_addr[11:6] == m_set)}} & s_way;
-  wire [7:0] bypass_t = {8{t_valid && t_kind[1] && (t_addr[11:6] == m_set)}} & t_way;
-  wire [7:0] bypass_u = {8{u_valid && u_kind[1] && (u_addr[11:6] == m_set)}} & way_onehot(u_id[2:0]);
-  wire       same_s = (s_addr[45:6] == m_region);
-  wire       same_t = (t_addr[45:6] == m_region);
-  wire       same_u = (u_addr[45:6] == m_region);
+  wire [7:0] bypass_s = {8{s_valid && s_kind[1] && m_set_equal[0]}} & s_way;
+  wire [7:0] bypass_t = {8{t_valid && t_kind[1] && m_set_equal[1]}} & t_way;
+  wire [7:0] bypass_u = {8{u_valid && u_kind[1] && m_set_equal[2]}} & way_onehot(u_id[2:0]);
+  wire       same_s = m_region_equal[0];
+  wire       same_t = m_region_equal[1];
+  wire       same_u = m_region_equal[2];
   wire [7:0] bypass_any = bypass_s | bypass_t | bypass_u;
   wire [7:0] bypass_match = (bypass_s & {8{same_s}})
                           | (~bypass_s & bypass_t & {8{same_t}})
@@ -412,6 +418,48 @@ module l2pf_table (
       end
     end
   endgenerate
+
+  // M STAGE: COMPARES FOR THE NEXT LOOKUP
+  // The hit decides the hold, and the hold picks the read set of the 12 tag and link banks.
+  // So the set and region compares with S, T and U and the valid bits of the set are made a
+  // cycle ahead for the event that enters M, and the hit starts from flops and the tag banks.
+  wire [39:0] head_region = head_addr[45:6];
+  wire [7:0]  head_valid_ways = stream_valid[{head_set, 3'b000} +: 8];
+
+  wire [2:0] head_set_equal;
+  wire [2:0] head_region_equal;
+  assign head_set_equal[0] = (m_set == head_set);
+  assign head_set_equal[1] = (s_addr[11:6] == head_set);
+  assign head_set_equal[2] = (t_addr[11:6] == head_set);
+  assign head_region_equal[0] = (m_region == head_region);
+  assign head_region_equal[1] = (s_addr[45:6] == head_region);
+  assign head_region_equal[2] = (t_addr[45:6] == head_region);
+
+  // A held event stays in M while S empties and the others move on one stage.
+  always @(posedge clk) begin
+    if (hold) begin
+      m_set_equal <= {m_set_equal[1:0], 1'b1};
+      m_region_equal <= {m_region_equal[1:0], 1'b1};
+    end else begin
+      m_set_equal <= head_set_equal;
+      m_region_equal <= head_region_equal;
+    end
+  end
+
+  // The valid bits of the next set as this cycle's update leaves them
+  always @(posedge clk) begin
+    if (reset || flush_clear) begin
+      m_valid_ways <= 8'd0;
+    end else if (hold) begin
+      m_valid_ways <= m_valid_ways;
+    end else if (m_commit && head_set_equal[0]) begin
+      m_valid_ways <= head_valid_ways | m_allocated;
+    end else if (m_commit && m_migrate && (m_old_set == head_set)) begin
+      m_valid_ways <= head_valid_ways & ~m_old_ways;
+    end else begin
+      m_valid_ways <= head_valid_ways;
+    end
+  end
 
   // M TO S
   always @(posedge clk) begin
@@ -526,19 +574,21 @@ module l2pf_table (
   // An entry that is evicted or left by a migration loses the up links in the set
   // above and the down links in the set below that name its way. In the event's own
   // set the only link naming the entry left is the one the migration came through.
-  wire [3:0]  plus_valid = link_valid[{t_set_plus, 2'b00} +: 4];
-  wire [3:0]  plus_dir = link_dir[{t_set_plus, 2'b00} +: 4];
-  wire [11:0] plus_way = link_way[t_set_plus * 12 +: 12];
-  wire [2:0]  plus_plru = link_plru[t_set_plus * 3 +: 3];
-  wire [3:0]  minus_valid = link_valid[{t_set_minus, 2'b00} +: 4];
-  wire [3:0]  minus_dir = link_dir[{t_set_minus, 2'b00} +: 4];
-  wire [11:0] minus_way = link_way[t_set_minus * 12 +: 12];
-  wire [2:0]  minus_plru = link_plru[t_set_minus * 3 +: 3];
-  wire [3:0]  self_valid = link_valid[{t_set, 2'b00} +: 4];
+  // The four sets come from the link read registers that S loads (read port 0 the set
+  // above, 1 the set below, 2 the far set, 3 the event's own set).
+  wire [3:0]  plus_valid = t_read_valid[0 +: 4];
+  wire [3:0]  plus_dir = t_read_dir[0 +: 4];
+  wire [11:0] plus_way = t_read_way[0 +: 12];
+  wire [2:0]  plus_plru = t_read_plru[0 +: 3];
+  wire [3:0]  minus_valid = t_read_valid[4 +: 4];
+  wire [3:0]  minus_dir = t_read_dir[4 +: 4];
+  wire [11:0] minus_way = t_read_way[12 +: 12];
+  wire [2:0]  minus_plru = t_read_plru[3 +: 3];
+  wire [3:0]  self_valid = t_read_valid[12 +: 4];
   wire [5:0]  far_set = t_link_up ? t_set_minus2 : t_set_plus2;
-  wire [3:0]  far_valid = link_valid[{far_set, 2'b00} +: 4];
-  wire [3:0]  far_dir = link_dir[{far_set, 2'b00} +: 4];
-  wire [11:0] far_way = link_way[far_set * 12 +: 12];
+  wire [3:0]  far_valid = t_read_valid[8 +: 4];
+  wire [3:0]  far_dir = t_read_dir[8 +: 4];
+  wire [11:0] far_way = t_read_way[24 +: 12];
   wire [2:0]  t_old_way = t_old_id[2:0];
   wire        evict = t_valid && t_victim_valid;
 
@@ -646,6 +696,72 @@ module l2pf_table (
             way[entry * 3 +: 3] <= t_way_number;
             dir[entry] <= at_plus;
           end
+        end
+      end
+    end
+  endgenerate
+
+  // S STAGE: LINK READ
+  // S reads the link sets that its event will use in T and loads them into registers,
+  // so that T starts from flops instead of four 64-way selects. Each port takes the
+  // write that the event in T makes at the end of this cycle, in the priority of the
+  // link flops above, so that its register holds what the set holds when S moves to T.
+  wire [5:0]  s_set = s_addr[11:6];
+  wire [5:0]  s_far_set = s_link_up ? s_set_minus2 : s_set_plus2;
+  wire [23:0] s_read_sets = {s_set, s_far_set, s_set_minus, s_set_plus};
+
+  genvar port_index;
+  generate
+    for (port_index = 0; port_index < 4; port_index = port_index + 1) begin : g_link_read
+      wire [5:0]  read_set = s_read_sets[port_index * 6 +: 6];
+      wire [3:0]  read_valid = link_valid[{read_set, 2'b00} +: 4];
+      wire [3:0]  read_dir = link_dir[{read_set, 2'b00} +: 4];
+      wire [11:0] read_way = link_way[read_set * 12 +: 12];
+      wire [2:0]  read_plru = link_plru[read_set * 3 +: 3];
+
+      wire       at_plus = (t_set_plus == read_set);
+      wire       at_minus = (t_set_minus == read_set);
+      wire       at_far = (far_set == read_set);
+      wire       at_self = (t_set == read_set);
+      wire [3:0] written = ({4{at_plus}} & plus_write) | ({4{at_minus}} & minus_write);
+
+      reg [3:0]  valid;
+      reg [11:0] way;
+      reg [3:0]  dir;
+      reg [2:0]  plru;
+
+      assign t_read_valid[port_index * 4 +: 4] = valid;
+      assign t_read_dir[port_index * 4 +: 4] = dir;
+      assign t_read_way[port_index * 12 +: 12] = way;
+      assign t_read_plru[port_index * 3 +: 3] = plru;
+
+      always @(posedge clk) begin
+        if (reset || flush_clear) begin
+          valid <= 4'd0;
+          plru <= 3'd0;
+        end else if (t_commit && at_plus) begin
+          valid <= plus_kept | plus_write;
+          plru <= (|plus_write) ? plus_touched : read_plru;
+        end else if (t_commit && at_minus) begin
+          valid <= minus_kept | minus_write;
+          plru <= (|minus_write) ? minus_touched : read_plru;
+        end else if (t_migrate && at_far) begin
+          valid <= far_kept;
+          plru <= read_plru;
+        end else if (t_migrate && at_self) begin
+          valid <= self_kept;
+          plru <= read_plru;
+        end else begin
+          valid <= read_valid;
+          plru <= read_plru;
+        end
+      end
+
+      integer entry;
+      always @(posedge clk) begin
+        for (entry = 0; entry < 4; entry = entry + 1) begin
+          way[entry * 3 +: 3] <= written[entry] ? t_way_number : read_way[entry * 3 +: 3];
+          dir[entry] <= written[entry] ? at_plus : read_dir[entry];
         end
       end
     end
