@@ -385,16 +385,20 @@ timing-model-check:
 	done; \
 	if [ -n "$$failed" ]; then echo "timing-model-check: failed at$$failed"; exit 1; fi
 
-# The model check must fail on a copy of the SS model with one setup arc 40 ps longer.
+# The model check must fail on a copy of the SS model with one setup arc 40 ps longer, and on one
+# with it 20 ps shorter, which stays inside the derate's range but not within 7 ps of the flat
+# netlist without derates.
 timing-model-check-case:
 	@mkdir -p $(LOGS)
-	tclsh tests/cases/model_arc_shifted.tcl
-	@if MODEL_CORNER=SS MODEL_LIB=$(BUILD)/cases/l2pf_SS_arc_shifted.lib \
-	    MODEL_TABLE=$(BUILD)/cases/model_check_arc_shifted.txt $(STA) scripts/model_check.tcl \
-	    > $(LOGS)/check_model_arc_shifted.log 2>&1; then \
-	  echo "model_check passed a model with a changed arc"; exit 1; \
-	fi
-	grep 'FAIL' $(LOGS)/check_model_arc_shifted.log
+	for shift in 40 -20; do \
+	  MODEL_ARC_SHIFT=$$shift tclsh tests/cases/model_arc_shifted.tcl; \
+	  if MODEL_CORNER=SS MODEL_LIB=$(BUILD)/cases/l2pf_SS_arc_shifted_$$shift.lib \
+	      MODEL_TABLE=$(BUILD)/cases/model_check_arc_shifted_$$shift.txt $(STA) scripts/model_check.tcl \
+	      > $(LOGS)/check_model_arc_shifted_$$shift.log 2>&1; then \
+	    echo "model_check passed a model with a setup arc moved by $$shift ps"; exit 1; \
+	  fi; \
+	  grep 'FAIL' $(LOGS)/check_model_arc_shifted_$$shift.log; \
+	done
 
 # The abstract check must fail on a copy with a pin on the wrong layer, an obstruction missing and
 # a supply pin off M9.

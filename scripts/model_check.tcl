@@ -47,8 +47,8 @@ set port_clocks {
 # minus flat in ps that the cause covers (or "missing" for an arc the model lacks), and the cause.
 # Anything outside these ranges fails.
 set listed {
-  derate * {setup hold} -35 7
-    "the model's setup and hold margins carry no OCV derate; against the flat netlist without derates they agree within 7 ps, the effect of the ideal input edge that the model is written with"
+  derate * {setup hold} -60 7
+    "the model's setup and hold margins carry no OCV derate; every one of them agrees within 7 ps with the flat netlist timed without derates, the effect of the ideal input edge that the model is written with"
   late_derate * late -20 5
     "the model's latest clock-to-output holds about half of the 5% late derate"
   early_path {tr_ready pf_req_valid} early 0 200
@@ -203,18 +203,31 @@ if { $side ne "" } {
 }
 
 # BOTH SIDES
+# The derate grows with the path and can hide a wrong arc, so every setup and hold of the model
+# must also lie within 7 ps of a third session, the flat netlist without derates.
+set derate_agreement 7.0
 file mkdir [file dirname $table_file]
-foreach side {flat model} {
-  file delete [file rootname $table_file]_$side.dict
-  set ::env(MODEL_SIDE) $side
+foreach side {flat ideal model} {
+  if { $side eq "ideal" } {
+    set ::env(MODEL_SIDE) flat
+    set ::env(MODEL_FLAT_DERATES) 0
+    set ::env(MODEL_TABLE) [file rootname $table_file]_ideal.txt
+  } else {
+    set ::env(MODEL_SIDE) $side
+    set ::env(MODEL_FLAT_DERATES) 1
+    set ::env(MODEL_TABLE) $table_file
+  }
+  set side_file [file rootname $::env(MODEL_TABLE)]_[expr { $side eq "ideal" ? "flat" : $side }].dict
+  file delete $side_file
   if { [catch { exec [info nameofexecutable] -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr } message] } {
     error "model_check: the $side session failed: $message"
   }
-  set handle [open [file rootname $table_file]_$side.dict]
+  set handle [open $side_file]
   dict set timed $side [read $handle]
   close $handle
 }
 set flat [dict get $timed flat]
+set ideal [dict get $timed ideal]
 set modelled [dict get $timed model]
 # TABLE
 proc listed_reason { port quantity difference } {
@@ -271,7 +284,13 @@ foreach port [lsort -dictionary [dict keys $flat]] {
     set b [dict get $modelled $port $quantity]
     set difference [expr { $b - $a }]
     set note ""
-    if { abs($difference) > $tolerance } {
+    if { $quantity in {setup hold} && (![dict exists $ideal $port $quantity]
+         || abs($b - [dict get $ideal $port $quantity]) > $derate_agreement) } {
+      set note "FAIL: [expr { [dict exists $ideal $port $quantity] ?
+        [format {%.1f ps from the flat netlist without derates} [expr { $b - [dict get $ideal $port $quantity] }]] :
+        {not timed without derates} }]"
+      incr failures
+    } elseif { abs($difference) > $tolerance } {
       set reason [listed_reason $port $quantity $difference]
       if { $reason eq "" } {
         set note "FAIL"
