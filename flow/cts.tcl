@@ -253,27 +253,44 @@ repair_clock_nets
 # here at SS and 74 ps when routed, and its pins broke the 60 ps limit at TT (61.2 ps on the
 # build of runs/signoff-4.rst); on that build the routed slew of the worst leaves ran up to 16 ps
 # above this estimate. Leaves whose estimate exceeds leaf_slew_limit get the BUFx12 footprint.
+# Where the wire to the far registers sets the slew, a stronger driver does not help: leaves
+# estimated at 65 to 68 ps still read 63.9 and 65.2 ps at TT when upsized (runs/closure-2.rst).
+# A leaf estimated above leaf_split_limit is split along its longer side into two BUFx8 leaves,
+# each at the centre of its registers and both driven from the parent net.
+set leaf_split_limit 60.0
 estimate_parasitics -placement
+proc worst_sink_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr { max($worst, [get_property $pin slew_max]) }]
+    }
+  }
+  return $worst
+}
 set leaf_upsized 0
+set split_leaves {}
 set leaf_strong [[ord::get_db] findMaster $leaf_strong_buffer]
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if { $driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $leaf_weak_buffer } {
     continue
   }
-  set worst 0.0
+  set sinks {}
   set registers 0
   foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      continue
+    if { ![$iterm isOutputSignal] } {
+      lappend sinks $iterm
+      if { [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
+        incr registers
+      }
     }
-    if { [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
-      incr registers
-    }
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set worst [expr { max($worst, [get_property $pin slew_max]) }]
   }
-  if { $registers && $worst > $leaf_slew_limit } {
+  set worst [worst_sink_slew $net]
+  if { $registers >= 2 && $worst > $leaf_split_limit } {
+    lappend split_leaves [list $net [$driver getInst] $sinks $worst]
+  } elseif { $registers && $worst > $leaf_slew_limit } {
     puts [format "cts: %s drives %d registers at %.1f ps of slew, now %s" [$net getName] $registers \
       $worst $leaf_strong_buffer]
     [$driver getInst] swapMaster $leaf_strong
@@ -281,6 +298,44 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: $leaf_upsized leaf buffers upsized"
+
+set leaf_weak [[ord::get_db] findMaster $leaf_weak_buffer]
+set leaf_splits 0
+set split_report {}
+foreach entry $split_leaves {
+  lassign $entry net buffer sinks before
+  set parent [[$buffer findITerm A] getNet]
+  lassign [cluster_pins $sinks [expr { ([llength $sinks] + 1) / 2 }]] kept moved
+  set extra [odb::dbInst_create $block $leaf_weak clkbuf_split_$leaf_splits]
+  set extra_net [odb::dbNet_create $block clknet_split_$leaf_splits]
+  $extra_net setSigType CLOCK
+  [$extra findITerm A] connect $parent
+  [$extra findITerm Y] connect $extra_net
+  foreach pin $moved {
+    $pin disconnect
+    $pin connect $extra_net
+  }
+  foreach inst [list $buffer $extra] part [list $kept $moved] {
+    set x 0
+    set y 0
+    foreach pin $part {
+      lassign [[$pin getInst] getLocation] px py
+      incr x $px
+      incr y $py
+    }
+    $inst setLocation [expr { $x / [llength $part] }] [expr { $y / [llength $part] }]
+    $inst setPlacementStatus PLACED
+  }
+  lappend split_report [list [$net getName] [llength $kept] [llength $moved] $before $extra_net]
+  incr leaf_splits
+}
+estimate_parasitics -placement
+foreach row $split_report {
+  lassign $row name kept moved before extra_net
+  puts [format "cts: %s split into %d and %d pins, slew %.1f ps before, %.1f and %.1f ps after" $name \
+    $kept $moved $before [worst_sink_slew [$block findNet $name]] [worst_sink_slew $extra_net]]
+}
+puts "cts: $leaf_splits leaves split"
 detailed_placement
 estimate_parasitics -placement
 write_db $build_dir/4_1_tree.odb
