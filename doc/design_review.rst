@@ -197,8 +197,7 @@ Findings after the first sign-off
 ---------------------------------
 
 These cases came from reading the runs of the first signed-off build as a block owner would
-before hand-off. Each led to a change of the design with a run or check of its own. The
-changes of DR-20 and DR-21 are not in the build that the README names.
+before hand-off. Each led to a change of the design with a run or check of its own.
 
 .. list-table::
    :header-rows: 1
@@ -225,18 +224,19 @@ changes of DR-20 and DR-21 are not in the build that the README names.
        had under 5% of the period at SS, the worst 25.4 ps.
      - medium
      - The gate opens for the slot that an allocation would take from the slots' own valid and
-       referenced flops; the exact choice still selects the data (6b53012). Taken out of the
-       release build for want of a routed run with it (runs/route-4.rst).
-     - ``make clock-gate-report`` in ``make signoff``; bench runs (runs/enable-1.rst)
-     - open
+       referenced flops; the exact choice still selects the data (6b53012). Taken out of
+       release 1.0 for want of a routed run with it (runs/route-4.rst), and back since 291bee1.
+     - ``make clock-gate-report`` in ``make signoff``; bench runs (runs/enable-1.rst); one-slot
+       proofs of the surviving mutants on the new enable (runs/mutants-5.rst)
+     - worst slot gate 106.1 ps at SS, passes (runs/signoff-6.rst)
    * - DR-21
      - A filter group's gate enable ran through the 46-bit compare over 32 entries; group 7
        had 58.1 ps at SS, and 21.8 ps on another tree.
      - medium
      - The gate opens on any candidate while the write pointer is in its group (8a1b1ee), taken
-       out with DR-20.
+       out with DR-20 and back with it.
      - ``make clock-gate-report``; bench runs
-     - open
+     - every filter gate above 58.8 ps at SS, passes (runs/signoff-6.rst)
    * - DR-22
      - Chains stitched by location before the tree hop between flops whose clocks the useful
        skew spreads over about 200 ps, and hold repair put 2,902 buffers on scan hops.
@@ -274,3 +274,23 @@ changes of DR-20 and DR-21 are not in the build that the README names.
        (70960c7); 200 buffers on 39 nets.
      - sign-off ``electrical`` slew items (runs/closure-1.rst)
      - passes
+   * - DR-26
+     - T selected the link sets above, below and two away from its event out of 64 before the
+       clear compare and the update. On the release 1.0 build the far set's select took about
+       660 ps of the path into the link flops, which missed setup at SS by 13.7 ps before the
+       ECO, and 1,162 link flop endpoints lay within 60 ps (runs/closure-1.rst).
+     - medium
+     - S reads the four link sets of its event into registers, each with the write of the event
+       in T merged in the priority of the link flops; the lookup compares of M are made a cycle
+       ahead again (ec3a95f).
+     - bench runs ``hazards`` and ``random`` against the model; routed setup at SS before the ECO
+       (runs/closure-2.rst)
+     - +8.1 ps routed at SS with no ECO swap, passes (runs/signoff-6.rst)
+   * - DR-27
+     - A leaf whose registers spread over 23 by 36 um read 65.2 ps of clock-pin slew at TT with
+       the BUFx12 that its estimate of 67.9 ps had given it (runs/closure-2.rst).
+     - low
+     - Leaves estimated above 60 ps at SS after the tree are split in two; those from 45 to 60 ps
+       are upsized as before (3d07dc8).
+     - sign-off ``clocks`` slew items at TT
+     - 52.8 ps at TT, passes (runs/signoff-6.rst)

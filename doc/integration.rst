@@ -6,7 +6,7 @@ core's L2 partition. The block is one hard macro of 128.628 by 203.31 um with it
 request ports on the west edge, its register port on the north edge and its scan ports on the
 south edge. Port behaviour is in the interface notes (doc/interface.rst), and the floorplan and
 clocking in the plan (doc/plan.rst). Every figure below comes from the build of the run recorded
-in runs/signoff-5.rst unless it names another run.
+in runs/signoff-6.rst unless it names another run.
 
 Views
 -----
@@ -53,18 +53,20 @@ Timing models
 ~~~~~~~~~~~~~
 
 We compare each model with the flat netlist at SS and FF in ``make timing-model-check``
-(runs/views-1.rst). A difference above 5 ps fails unless it has one of these causes, which the
-top must allow for:
+(runs/views-1.rst, runs/closure-2.rst). A difference above 5 ps fails unless it has one of these
+causes, which the top must allow for:
 
 - Setup and hold at the inputs carry no OCV derate in the model. Against the flat netlist with
-  5% OCV the model reads setup up to 30 ps smaller and hold up to 24 ps smaller at SS (17 and 16
-  ps at FF), so the top sees margins that sign-off does not. The table above gives both.
+  5% OCV the model reads setup up to 35 ps smaller and hold up to 19 ps smaller at SS (19 and 14
+  ps at FF), so the top sees margins that sign-off does not. The table above gives both. Timed
+  without derates, the flat netlist agrees with every setup and hold of the model within 7 ps,
+  and the check fails where it does not.
 - The model has one clock-to-output arc per output, the latest path, and writes no earliest one.
-  The earliest output change is therefore up to 56 ps later than flat at SS and 30 ps at FF,
-  and 166 ps and 81 ps at ``tr_ready`` and ``pf_req_valid``, whose earliest path starts at
+  The earliest output change is therefore up to 54 ps later than flat at SS and 29 ps at FF,
+  and up to 142 ps and 71 ps at ``tr_ready`` and ``pf_req_valid``, whose earliest path starts at
   another register. Hold at the receivers must be judged with the flat netlist, or with the
   flat figures above.
-- The latest clock-to-output holds about half of the 5% late derate, up to 15 ps earlier than
+- The latest clock-to-output holds about half of the 5% late derate, up to 16 ps earlier than
   flat at SS.
 - ``rst_n`` and ``reg_rst_n`` have no hold arc, because the constraints give the asynchronous
   reset pins none.
@@ -181,17 +183,17 @@ misses the limit.
 IR drop
 ~~~~~~~
 
-The sign-off ``ir`` check gave the drops below at the power of the workload (167.3 mW at TT,
+The sign-off ``ir`` check gave the drops below at the power of the workload (168.7 mW at TT,
 154.1 mW of it the macros with 3 mW added to each). The first line comes from ``make ir-bumps``
-in the whole run of runs/signoff-5.rst, the others from the grid study of runs/grid-1.rst, which
-put this grid on the routed database of the earlier sign-off run. The VDD bumps stood at
+in the whole run of runs/signoff-6.rst, the others from the grid study of runs/grid-1.rst, which
+put this grid on the routed database of an earlier sign-off run (167.3 mW). The VDD bumps stood at
 (25 + 50 i, 25 + 50 j) um and the VSS bumps at (50 i, 50 j) um in block coordinates, and the
 second line swaps the two. With each M9 pin fed along its whole length the drop is 0.81%.
 
 =============================================================  ==========  ==========
 feed                                                           VDD drop    VSS drop
 =============================================================  ==========  ==========
-16 um pads 50 um apart for each rail (``make ir-bumps``)       1.50%       1.47%
+16 um pads 50 um apart for each rail (``make ir-bumps``)       1.52%       1.47%
 the same with the two arrays swapped                           1.77%       1.18%
 every M9 pin fed at points 50 um apart (``make ir-feeds``)     1.52%       1.20%
 one point for each bump, on the nearest pin                    2.67%       3.04%

@@ -1,5 +1,5 @@
 .. Written by scripts/port_table.py (make integration-tables) from the hand-off views and the model
-   check of the build of the run recorded in runs/signoff-5.rst.
+   check of the build of the run recorded in runs/signoff-6.rst.
 
 Ports
 ~~~~~
@@ -57,8 +57,8 @@ macros, whose only view is typical at every corner, so these figures are estimat
 ===========  ==============  ==============  ==============
 clock        SS              TT              FF
 ===========  ==============  ==============  ==============
-``clk``      214.0 to 401.8  160.6 to 294.1  129.9 to 231.4
-``reg_clk``  55.4 to 62.1    42.3 to 48.0    34.7 to 39.9
+``clk``      213.5 to 289.0  160.6 to 218.2  130.2 to 178.9
+``reg_clk``  55.3 to 62.9    41.9 to 48.0    34.2 to 39.4
 ===========  ==============  ==============  ==============
 
 Models against the flat netlist
@@ -69,47 +69,47 @@ ps, from the timing model in a one-instance wrapper and from the flat final netl
 SPEF and 5% OCV (``make timing-model-check``). Every input is driven by a BUFx4 and every
 output loaded with 5 fF on both sides. A range covers the bits of a bus.
 
-=====================  ===============  ===============  ===============  ===============  ==============
-ports                  figure           model SS         flat SS          model FF         flat FF
-=====================  ===============  ===============  ===============  ===============  ==============
-``pf_credit``          setup            99.9             122.8            41.0             53.4
-``pf_credit``          hold             99.2             122.7            61.2             76.9
-``pf_req_addr[45:0]``  latest output    381.0 to 407.7   385.5 to 413.3   221.9 to 236.5   226.5 to 241.7
-``pf_req_addr[45:0]``  earliest output  376.0 to 400.3   332.6 to 355.7   221.7 to 236.2   197.3 to 211.1
-``pf_req_hint[1:0]``   latest output    453.8            461.2            254.7            260.6
-``pf_req_hint[1:0]``   earliest output  444.9            398.6            254.4            229.0
-``pf_req_valid``       latest output    536.7            550.2            306.4            316.3
-``pf_req_valid``       earliest output  523.8            389.2            304.7            237.6
-``reg_ack``            latest output    246.7            244.6            132.7            132.5
-``reg_ack``            earliest output  229.5            179.9            126.4            100.4
-``reg_addr[11:0]``     setup            30.4 to 57.7     41.2 to 69.9     8.4 to 20.4      13.8 to 26.7
-``reg_addr[11:0]``     hold             -28.3 to -1.6    -24.4 to 1.0     -2.6 to 9.7      -0.3 to 11.4
-``reg_rdata[31:0]``    latest output    195.6 to 234.1   191.6 to 230.6   106.4 to 124.8   105.4 to 124.3
-``reg_rdata[31:0]``    earliest output  188.8 to 224.8   161.8 to 193.6   105.6 to 124.4   91.3 to 107.7
-``reg_req``            setup            151.9            168.4            76.3             85.0
-``reg_req``            hold             -51.6            -46.4            -22.0            -18.6
-``reg_rst_n``          setup            -10.4            -2.1             -10.1            -5.9
-``reg_rst_n``          hold             -                41.1             -                30.5
-``reg_wdata[31:0]``    setup            31.3 to 56.4     42.0 to 68.6     9.5 to 19.8      14.8 to 26.0
-``reg_wdata[31:0]``    hold             -27.0 to -3.0    -23.2 to -0.6    -2.0 to 8.2      0.4 to 9.9
-``reg_write``          setup            33.9             45.2             10.3             15.9
-``reg_write``          hold             -5.2             -2.6             7.9              9.6
-``rst_n``              setup            232.3            262.0            127.5            144.3
-``rst_n``              hold             -                179.2            -                105.6
-``scan_in[14:0]``      setup            -172.8 to -89.4  -152.2 to -67.3  -109.8 to -56.4  -97.9 to -43.1
-``scan_in[14:0]``      hold             129.1 to 213.3   144.5 to 228.4   82.2 to 131.4    92.3 to 140.4
-``scan_in[15]``        setup            1342.4           1359.4           1286.0           1296.4
-``scan_in[15]``        hold             -136.0           -126.1           -93.8            -86.8
-``scan_out[14:0]``     latest output    377.6 to 518.9   382.3 to 529.8   214.1 to 294.8   217.9 to 302.7
-``scan_out[14:0]``     earliest output  376.3 to 513.2   327.8 to 461.1   213.5 to 293.3   188.3 to 264.2
-``scan_out[15]``       latest output    1420.3           1425.3           1274.7           1278.7
-``scan_out[15]``       earliest output  361.0            319.6            212.2            189.9
-``tr_addr[45:0]``      setup            -150.4 to -95.4  -127.3 to -72.3  -102.5 to -77.7  -90.0 to -65.2
-``tr_addr[45:0]``      hold             158.4 to 187.0   172.1 to 199.5   112.1 to 125.1   120.4 to 133.3
-``tr_ready``           latest output    559.2            571.5            320.6            329.4
-``tr_ready``           earliest output  552.8            415.3            313.6            245.3
-``tr_type``            setup            -129.7           -107.1           -89.9            -77.8
-``tr_type``            hold             166.9            178.7            113.8            121.7
-``tr_valid``           setup            64.6             94.5             17.2             32.3
-``tr_valid``           hold             164.7            177.3            108.2            118.3
-=====================  ===============  ===============  ===============  ===============  ==============
+=====================  ===============  ===============  ===============  ==============  ==============
+ports                  figure           model SS         flat SS          model FF        flat FF
+=====================  ===============  ===============  ===============  ==============  ==============
+``pf_credit``          setup            68.0             94.3             17.3            30.9
+``pf_credit``          hold             126.9            145.9            84.3            97.7
+``pf_req_addr[45:0]``  latest output    389.6 to 431.8   395.2 to 438.5   221.1 to 248.3  225.8 to 254.1
+``pf_req_addr[45:0]``  earliest output  383.0 to 423.8   339.4 to 376.2   220.8 to 248.0  197.4 to 221.6
+``pf_req_hint[1:0]``   latest output    412.4            418.8            242.0           247.6
+``pf_req_hint[1:0]``   earliest output  406.3            360.7            241.7           215.8
+``pf_req_valid``       latest output    536.1            549.5            307.6           317.6
+``pf_req_valid``       earliest output  524.7            387.3            305.8           236.8
+``reg_ack``            latest output    245.7            243.3            131.2           130.8
+``reg_ack``            earliest output  228.3            182.8            125.0           100.3
+``reg_addr[11:0]``     setup            31.9 to 57.0     42.7 to 69.3     9.5 to 20.3     14.9 to 26.5
+``reg_addr[11:0]``     hold             -27.6 to -3.3    -23.7 to -0.7    -2.5 to 8.4     -0.1 to 10.2
+``reg_rdata[31:0]``    latest output    196.7 to 233.4   192.9 to 230.0   106.7 to 123.8  105.8 to 123.2
+``reg_rdata[31:0]``    earliest output  189.5 to 224.3   162.4 to 192.7   105.8 to 123.3  91.5 to 106.6
+``reg_req``            setup            252.2            273.7            127.0           138.0
+``reg_req``            hold             -38.3            -33.9            -16.1           -13.2
+``reg_rst_n``          setup            -12.9            -5.6             -11.1           -7.2
+``reg_rst_n``          hold             -                43.9             -               31.4
+``reg_wdata[31:0]``    setup            30.8 to 33.9     41.6 to 44.8     9.5 to 11.3     14.8 to 16.6
+``reg_wdata[31:0]``    hold             -5.4 to -2.1     -3.0 to 0.5      6.5 to 8.4      8.1 to 10.1
+``reg_write``          setup            39.7             50.9             13.9            19.7
+``reg_write``          hold             -10.7            -7.8             3.5             5.4
+``rst_n``              setup            217.1            252.4            104.1           122.3
+``rst_n``              hold             -                213.8            -               135.0
+``scan_in[14:0]``      setup            -138.6 to -82.9  -119.4 to -59.2  -87.0 to -45.9  -75.9 to -31.0
+``scan_in[14:0]``      hold             120.6 to 176.7   137.3 to 190.1   74.2 to 107.2   85.8 to 115.6
+``scan_in[15]``        setup            1326.7           1343.0           1272.0          1281.7
+``scan_in[15]``        hold             -121.4           -112.3           -80.8           -74.4
+``scan_out[14:0]``     latest output    387.8 to 501.0   393.3 to 511.0   218.6 to 279.9  222.7 to 287.1
+``scan_out[14:0]``     earliest output  386.9 to 492.0   338.3 to 437.8   218.5 to 277.8  193.0 to 248.6
+``scan_out[15]``       latest output    1415.4           1420.7           1270.8          1274.8
+``scan_out[15]``       earliest output  357.4            315.7            209.3           186.8
+``tr_addr[45:0]``      setup            -117.8 to -22.4  -95.8 to 6.8     -75.8 to -47.3  -63.3 to -31.4
+``tr_addr[45:0]``      hold             86.9 to 155.4    106.0 to 169.3   82.3 to 100.3   93.6 to 109.1
+``tr_ready``           latest output    577.9            593.3            321.5           331.9
+``tr_ready``           earliest output  562.6            420.3            317.2           246.1
+``tr_type``            setup            -30.8            -2.3             -53.4           -37.8
+``tr_type``            hold             100.4            118.3            88.4            99.4
+``tr_valid``           setup            131.1            166.5            45.6            64.4
+``tr_valid``           hold             99.2             115.1            82.1            92.1
+=====================  ===============  ===============  ===============  ==============  ==============

@@ -91,7 +91,7 @@ A      0      ``tr_valid && tr_ready`` writes the 4-entry intake
 L      1      intake head drives the set to the 8 tag and 4 link banks
 M      2      tag compare with bypass, link compare, hold, victim, valid and PLRU update,
               state bank read address
-S      3      8:1 state select, forwarding
+S      3      8:1 state select, forwarding, read of the four link sets that T uses
 T      4      training update, link table update, tag, state and link writes
 U      5      slot search, free, retarget, refresh or allocate
 R      6      round-robin grant over eligible slots, slot address advance
@@ -120,7 +120,11 @@ sequential, one event at a time, and the RTL matches it as follows.
   entry, and in T from the event in U likewise. Together these cover the older events in S,
   T and U.
 - Every change to the link flops (new links, clears, PLRU) is made at the end of T, in event
-  order.
+  order. T takes the sets above, below and two away from its event, and its own set, from
+  registers that S loads. Each of them takes the change that the event in T makes at the end
+  of the same cycle, so it holds what the link flops hold when the event reaches T.
+- The set and region compares of M with S, T and U, and the stream valid bits of M's set, are
+  made a cycle early for the event that enters M, with this cycle's stream update merged in.
 - A link made in T is known only at the end of T. An event in M that misses the stream table
   is therefore held for a cycle while the S or T stage holds an event (other than a dropped
   one) whose set differs from its own by one or two, modulo 64. Every change that an event
@@ -300,9 +304,10 @@ measured a growth of 1.22 and 50.7% (runs/route-2.rst).
   before clock tree synthesis and hung on the register tree after it. Leaf clusters hold up to
   30 registers within 50 um; a leaf whose clock-pin slew is estimated above 45 ps at SS after
   the tree gets a BUFx12 in place of its BUFx8, for the 60 ps limit at TT. On such a leaf the
-  wire to the far registers sets much of the slew, so the routing of the leaf net decides the
-  rest: 47.3 ps at TT on the release build, 63.9 ps on a trial routed without the fanout limit
-  (runs/closure-1.rst).
+  wire to the far registers sets much of the slew, so a leaf estimated above 60 ps is split in
+  two instead. The routing of the leaf nets decides the rest: 52.8 ps at TT on the build of
+  runs/signoff-6.rst, 65.2 ps on one whose widest leaf was upsized and not split
+  (runs/closure-1.rst, runs/closure-2.rst).
 
 Clocks and resets
 -----------------

@@ -487,8 +487,9 @@ number  change                                           status
 16      bit 24 of ISSUED stuck at 0                      caught by ``+test=counters`` only
 95      ``valid`` stuck at 1 in the victim match of      proved equivalent on one slot
         slot 2
-104     ``valid`` stuck at 1 in the old-id match of      proved equivalent on one slot
-        slot 1
+103     ``valid`` stuck at 1 in the old-id match of      proved equivalent on one slot
+        slot 1 (numbered 104 before the gate enable
+        change)
 ======  ===============================================  ======================================
 
 Mutant 14 writes state bank 5 at the falling edge in T instead of the edge that ends T. Its write
@@ -499,11 +500,15 @@ drop or an empty stage, and the slot stage reads the state fields of an event on
 trained its stream. A bounded proof of the whole block found no difference, but it ends before the
 first read that could return a word written early, so the mutant stays a survivor.
 
-Mutants 95 and 104 change only a free slot. The victim match of 95 can open the slot's clock gate,
-and the flops then load what they hold. The old-id match of 104 can load ``id`` and step ``rel``.
+Mutants 95 and 103 change only a free slot. The victim match of 95 can open the slot's clock gate,
+and the flops then load what they hold. The old-id match of 103 can load ``id`` and step ``rel``.
 Nothing reads ``id`` or ``rel`` while ``valid`` is 0, and the allocation that takes the slot loads
 every field again. Both were proved equivalent for one slot, with its inputs held to what the slot
-stage can drive. The proofs and their harnesses are in the run record (runs/mutants-3.rst).
+stage can drive, first on the slot of release 1.0 (runs/mutants-3.rst) and again on the slot with
+the precomputed gate enable, which needs one more input assumption, itself proved on the 18 slots
+of ``l2pf_slots`` (runs/mutants-5.rst, with the harness). The proofs over all 18 slots without the
+assumptions stopped undecided after 30 to 40 minutes, and the step from one slot to 18 rests on
+reasoning, not on a run.
 
 Mutant 16 needs 2^24 requests, so only the counters run catches it, with ``counters: ISSUED reads
 0x0000103e after 0x0100103e requests`` on a copy of the RTL with the mutation made by hand. It

@@ -37,3 +37,8 @@ trial-b,2026-12-21,802d0e4 (flow of 0643133),make views; sign-off run,+5.53 (-13
 signoff-5,2026-12-21,802d0e4 (flow 0643133; views 453a4ea),make signoff,+5.5 (-13.7 before the ECO),0,+5.0 (FF),0,0,55351,7605.1 (cells),50.2,SIGNOFF PASS 29 passed; every own check passed; port skew 42.0 ps; clock slew 47.3 ps; ir-bumps 1.50% and 1.47%; 411 scan-hop buffers; records runs/signoff-5.rst
 trial-c,2026-12-21,802d0e4 (flow of 70960c7: leaves split),make views; sign-off run,+6.58 (+4.25 before the ECO),0,+2.2 (TT),0,0,55405,7611.4 (cells),50.2,from an empty build folder; only the three stale pending rows failed; clock slew 48.0 ps; port skew 46.6 ps; not the release build; records runs/closure-1.rst
 release-1,2026-12-21,802d0e4 (release commit 26639bc),make release,+5.5 (-13.7 before the ECO),0,+5.0 (FF),0,0,55351,7605.1 (cells),50.2,from an empty build folder in a clean clone at eight threads; SIGNOFF PASS with --release 30 passed (record 19 of 19); every own check and both bad-input cases passed; views equal to the committed ones; records runs/release-1.rst
+trial-d,2026-12-21,ec3a95f (flow of release 1.0),make signoff (record not kept),+6.69 (+2.12 before the ECO),0,+9.1 (FF),0,0,56506,7686.6 (cells),50.5,link sets read in S; early lookup compares; precomputed gate enables; from an empty build folder; SIGNOFF FAIL on clock-pin slew only (65.2 ps at TT on one upsized leaf); gating setup 126.9 ps at SS; records runs/closure-2.rst
+trial-e,2026-12-21,ec3a95f (cts stage of 70960c7: every leaf over 45 ps split),global route (stopped),-30.26 after the tree,-14.2,,,,,,,stopped in the repair after global route at -70.7 ps; records runs/closure-2.rst
+trial-g,2026-12-21,ec3a95f (leaves over 50 ps split),make views,+8.79 (-21.63 before the ECO; 12 swaps),0,+3.1 (FF),0,0,,,,7 leaves split; stages up to placement from trial-d; not signed off; records runs/closure-2.rst
+trial-f,2026-12-21,ec3a95f (flow of 3d07dc8: leaves over 60 ps split),make views,+8.08 before the ECO; no swap,0,+4.5 (FF),0,0,56490,7685.6 (cells),50.5,3 leaves split and 14 upsized; stages up to placement from trial-d; the build of signoff-6; records runs/closure-2.rst
+signoff-6,2026-12-21,ec3a95f (flow 3d07dc8; views 87b5068),make signoff,+8.1 (no ECO swap),0,+4.5 (FF),0,0,56490,7685.6 (cells),50.5,SIGNOFF PASS 29 passed; every own check passed; port skew 17.0 ps; clock slew 52.8 ps; ir-bumps 1.52% and 1.47%; gating setup 106.1 ps; 296 scan-hop buffers; records runs/signoff-6.rst

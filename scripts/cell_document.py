@@ -269,8 +269,11 @@ def main():
                 if master not in known or excluded_reason(master):
                     problems.append(f"{swaps_file}: {master} is not an allowed kit cell")
             swap_rows.append(words)
+    # An empty list stands only where the ECO's log says that it chose no swap.
     if not swap_rows:
-        fail(f"{swaps_file} lists no swap")
+        eco_log = os.path.join(build, "logs", "5_2_eco.log")
+        if not log_lines(eco_log, [r"^eco: 0 swaps chosen$"]):
+            fail(f"{swaps_file} lists no swap, and {eco_log} does not say 'eco: 0 swaps chosen'")
 
     logs = os.path.join(build, "logs")
     repair_lines = []
@@ -314,10 +317,13 @@ def main():
     lines += [
         "",
         "The ECO swaps Vt flavours of the same footprint on the routed database and adds no cell.",
-        f"Its list (``{os.path.relpath(swaps_file, build)}`` in the build):",
-        "",
     ]
-    lines += table(["instance", "before", "after"], swap_rows)
+    if swap_rows:
+        lines += [f"Its list (``{os.path.relpath(swaps_file, build)}`` in the build):", ""]
+        lines += table(["instance", "before", "after"], swap_rows)
+    else:
+        lines += ["On this build setup met its margin before the ECO, which chose no swap",
+                  f"(``eco: 0 swaps chosen`` in ``logs/5_2_eco.log``; ``{os.path.relpath(swaps_file, build)}`` is empty)."]
     lines += [
         "",
         "The repair steps also report counts in the stage logs (``logs/`` in the build). A log line",

@@ -17,86 +17,91 @@ of the same run and `doc/l2pf_placed.png` its detailed placement.
 
 ## Targets and measured results
 
-Figures come from one `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` on commit 453a4ea,
-whose flow inputs are those of commit 0643133 (the RTL of 802d0e4): SIGNOFF PASS, 29 checks
-passed, and every one of the project's own checks passed (`runs/signoff-5.rst`; the build and
-the closure of the three misses of the run before it in `runs/closure-1.rst`). Timing is from sign-off's own extraction at SS
-(0.63 V, 100 C), TT and FF, with 5% OCV, 10% on the macros (typical view only, so macro
-figures are estimates) and the 35 ps setup uncertainty. The release run of commit 26639bc
-rebuilt the same database and repeated these figures (`runs/release-1.rst`).
+Figures come from one `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` on commit 87b5068,
+whose flow inputs are those of commit 3d07dc8 (the RTL of ec3a95f): SIGNOFF PASS, 29 checks
+passed, and every one of the project's own checks passed (`runs/signoff-6.rst`; the RTL change
+and the builds that led to it in `runs/closure-2.rst`). Timing is from sign-off's own extraction
+at SS (0.63 V, 100 C), TT and FF, with 5% OCV, 10% on the macros (typical view only, so macro
+figures are estimates) and the 35 ps setup uncertainty. Release 1.0 (commit 26639bc) is the
+earlier build of `runs/signoff-5.rst` and `runs/release-1.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk` | 850 MHz (1.176 ns) at SS | setup +5.5 ps at SS after the ECO (-13.7 ps before it, 18 swaps); +236.1 TT, +340.1 FF; hold +18.9 ps SS, +10.4 ps TT, +5.0 ps FF | `runs/closure-1.rst`, `runs/signoff-5.rst` |
-| shift mode | 100 MHz on both clocks | setup +441.4 ps at SS; hold as in func | `runs/signoff-5.rst` |
-| port budgets and skew | port registers within 5% of the period of the mean | 42.0 ps at SS (limit 58.8), 0 of 277 port registers over | `runs/signoff-5.rst` |
-| clock and data slew | 60 ps at clock pins (TT), 320 ps at data pins | 47.3 ps at clock pins; 279.7 ps at data pins (SS) | `runs/signoff-5.rst` |
-| training throughput | 1000 events per 1000 cycles | 1000 | bench `workload`, `runs/signoff-5.rst` |
-| training to request | at most 9 cycles | 8 | bench `latency`, `runs/signoff-5.rst` |
-| cells | about 47,000 (ceiling 94,000) | 50,620 synthesized; 55,351 routed instances without fill and taps | `doc/cell_report.rst`, `runs/signoff-5.rst` |
-| scan-hop hold buffers | (own measurement) | 411 at the tree, against 2,902 with the chains stitched before it | `runs/scan-restitch-1.rst`, `runs/closure-1.rst` |
+| clock `clk` | 850 MHz (1.176 ns) at SS | setup +8.1 ps at SS with no ECO swap; +240.7 TT, +320.3 FF; hold +27.7 ps SS, +18.7 ps TT, +4.5 ps FF | `runs/signoff-6.rst` |
+| shift mode | 100 MHz on both clocks | setup +467.1 ps at SS; hold as in func | `runs/signoff-6.rst` |
+| port budgets and skew | port registers within 5% of the period of the mean | 17.0 ps at SS (limit 58.8), 0 of 277 port registers over | `runs/signoff-6.rst` |
+| clock and data slew | 60 ps at clock pins (TT), 320 ps at data pins | 52.8 ps at clock pins; 287.3 ps at data pins (SS) | `runs/signoff-6.rst` |
+| clock-gate enables | (own measurement: gating setup of 5% of the period) | worst 106.1 ps at SS (slot 5), no check under 58.8 ps | `runs/signoff-6.rst` |
+| training throughput | 1000 events per 1000 cycles | 1000 | bench `workload`, `runs/signoff-6.rst` |
+| training to request | at most 9 cycles | 8 | bench `latency`, `runs/signoff-6.rst` |
+| cells | about 47,000 (ceiling 94,000) | 53,352 synthesized; 56,490 placed instances without fill and taps | `doc/cell_report.rst`, `runs/signoff-6.rst` |
+| scan-hop hold buffers | (own measurement) | 296 at the tree, against 2,902 with the chains stitched before it | `runs/scan-restitch-1.rst`, `runs/closure-2.rst` |
 | issue slots | 16 to 24, planned 20 | 18 | `runs/synthesis.rst` |
 | excluded cells | 0 | 0 in the synthesized, placed and final netlists and the routed database | `doc/cell_report.rst` |
-| SLVT share | at most 28% of instances | 11.8% synthesized, 8.1% routed (18 cells swapped by the ECO) | `doc/cell_report.rst` |
-| outline | near 1.6:1 at 52%; die at most 26,200 um2 | 124.3 x 199.0 um core, 1.60:1, die 26,151 um2, 50.2% routed | `runs/signoff-5.rst` |
-| northeast keep-out | 15 x 15 um, no cells, no M1 to M4 | floorplan check passes on the routed database and the abstract | `runs/signoff-5.rst` |
-| signal layers | M1 to M7, power M8 and M9 | routed on M2 to M7 (M1 pins), 0 violations, 403,825 um of wire | `runs/signoff-5.rst` |
-| static IR drop | 2.5% per rail at 3 mW per macro | VDD 1.50%, VSS 1.47% with 16 um bumps 50 um apart per rail (`make ir-bumps`); 0.81% with each M9 pin fed along its length | `runs/grid-1.rst`, `runs/signoff-5.rst` |
-| power | (own measurement) | 167.3 mW at TT on the workload, 154.1 mW of it the macros | `runs/signoff-5.rst` |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `runs/mutants-4.rst`, `runs/signoff-5.rst` |
-| coverage | 90% lines and branches | 99.3% lines, 99.2% branches | `runs/signoff-5.rst` |
+| SLVT share | at most 28% of instances | 12.3% synthesized, 8.8% routed (no ECO swap) | `doc/cell_report.rst` |
+| outline | near 1.6:1 at 52%; die at most 26,200 um2 | 124.3 x 199.0 um core, 1.60:1, die 26,151 um2, 50.5% routed | `runs/signoff-6.rst` |
+| northeast keep-out | 15 x 15 um, no cells, no M1 to M4 | floorplan check passes on the routed database and the abstract | `runs/signoff-6.rst` |
+| signal layers | M1 to M7, power M8 and M9 | routed on M2 to M7 (M1 pins), 0 violations, 415,736 um of wire | `runs/signoff-6.rst` |
+| static IR drop | 2.5% per rail at 3 mW per macro | VDD 1.52%, VSS 1.47% with 16 um bumps 50 um apart per rail (`make ir-bumps`); 0.81% with each M9 pin fed along its length | `runs/grid-1.rst`, `runs/signoff-6.rst` |
+| power | (own measurement) | 168.7 mW at TT on the workload, 154.1 mW of it the macros | `runs/signoff-6.rst` |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `runs/mutants-5.rst`, `runs/signoff-6.rst` |
+| coverage | 90% lines and branches | 99.4% lines, 99.3% branches | `runs/signoff-6.rst` |
 
 ## State
 
-The block is signed off. Release 1.0 is commit 26639bc (tag `v1.0` where tags reach the
-repository): its release run built every stage from an empty build folder in a clean clone at
-eight threads, and `signoff run signoff/l2pf.toml --release` ended SIGNOFF PASS with 30 checks
-passed, nothing pending and its figures equal to those of `runs/signoff-5.rst`; every own check
-and the bad-input cases of the hand-off checks passed (`runs/release-1.rst`, `doc/release.rst`).
-Later commits change only documents and run records.
+The block is signed off on commit 87b5068 and the commits after it, which change only records,
+documents and the project's own checks: setup at SS is met on the routed database without the
+ECO, and every clock-gate enable has more than 5% of the period. Release 1.0 is commit 26639bc
+(tag `v1.0` where tags reach the repository), the build before the link sets were read in S;
+its release run rebuilt every stage from an empty build folder in a clean clone and repeated
+its record (`runs/release-1.rst`, `doc/release.rst`). No release run has been made of the
+current build: its record run used a build whose stages up to placement came from another
+clone of the same inputs (`runs/signoff-6.rst`).
 
 Closed:
 - specification (`doc/plan.rst`, `doc/interface.rst`), integration notes, design review table
-  with the findings after the first sign-off (DR-19 to DR-25)
+  with the findings after the first sign-off (DR-19 to DR-27)
 - RTL with all 20 macros and 18 slots, reference model, replay cases, self-checking bench with
   12 runs in sign-off and a long counters run outside it; coverage and mutants in CI
+- setup at SS without the ECO: S reads the link sets of its event into registers with the write
+  of T merged in, so the link update in T starts from flops, and the lookup compares of M are
+  made a cycle ahead (+8.1 ps routed, against -13.7 ps on release 1.0; `runs/closure-2.rst`)
+- slot and filter clock-gate enables precomputed from flops: worst gating setup 106.1 ps at SS,
+  against 23.7 ps (`runs/enable-1.rst`, `runs/closure-2.rst`); mutants 95 and 103 proved
+  equivalent for one slot on the new enable (`runs/mutants-5.rst`)
 - a supply grid that a top can feed at bumps: M8 and M9 at the deck's largest width, 2.0 um
   every 6.0 um; `make ir-bumps` holds the drop at 16 um bumps 50 um apart to 2.5% in
   `make signoff` (`runs/grid-1.rst`)
 - scan chains stitched again after the tree by clock net and arrival, with each chain's first
-  and last flop within 20 ps of the mean arrival: scan-hop hold buffers from 2,902 to 411,
-  port skew 42.0 ps, scan shift simulation of the final netlist 16 of 16
-- clock leaves whose slew is estimated high get a stronger buffer; a fanout limit in the route
-  session splits the nets of about 100 loads whose routed wire broke the slew limit
-  (`runs/closure-1.rst`)
+  and last flop within 20 ps of the mean arrival; scan shift simulation of the final netlist
+  16 of 16
+- clock leaves estimated over 60 ps are split in two and those from 45 to 60 ps get a stronger
+  buffer; a fanout limit in the route session splits the nets of about 100 loads whose routed
+  wire broke the slew limit (`runs/closure-1.rst`, `runs/closure-2.rst`)
 - hand-off views: LEF abstract and timing models at SS, TT and FF committed in `views/` and
   held equal to the built ones by sign-off's `rebuilt` check; flat netlist, SPEF per corner,
-  SDC by mode and GDS built by `make views`; the models checked against the flat netlist
-  (`make timing-model-check`, `runs/views-1.rst`)
+  SDC by mode and GDS built by `make views`; the models checked against the flat netlist with
+  and without derates (`make timing-model-check`, `runs/views-1.rst`, `runs/closure-2.rst`)
 - cell-list script in the plan (Cell list) and the cell and Vt report (`doc/cell_report.rst`)
 - clock-gate report at SS and FF (`make clock-gate-report`, `runs/clock-gates-1.rst`)
 - `make release`: the whole flow, the sign-off run with the release bars and every own check;
   release 1.0 cut on commit 26639bc (`runs/release-1.rst`)
 
 Open:
-- setup at SS is met only after the ECO: -13.7 ps before it on the release build, on the
-  update of the link sets' valid bits, whose set decode runs through the fanout buffers
-  (+1.7 ps before the ECO on signoff-4, +4.3 ps on trial-c). The link update in T is the
-  longest path; its set read should move to S with a bypass from T
-- the clock-pin slew rests on the routing of the upsized leaves: 47.3 ps here, 63.9 ps on a
-  trial with other wires. Splitting such leaves (70960c7) passed sign-off on trial-c (48.0 ps,
-  setup +4.3 ps before the ECO, hold 2 to 6 ps lower; `runs/closure-1.rst`) but is not in the
-  release build, and its own checks were not run
-- the precomputed slot and filter gate enables (`runs/enable-1.rst`) passed the bench and
-  mutants but are not in this build; the slot gates keep 23.7 ps of gating setup at SS on it,
-  with 5 gating checks under 5% of the period (`make clock-gate-report`)
-- the early lookup compares that gave the tag read address +60.9 ps were reverted, because the
-  link update then missed (`runs/setup-1.rst`)
+- no release run of the current build: `make release` from an empty build folder has not been
+  run on 87b5068 or later
+- the clock-pin slew of the split and upsized leaves rests on their routing: 52.8 ps here, while
+  splits from 50 ps instead of 60 ps cost 30 ps of routed setup on another build (trial-g,
+  `runs/closure-2.rst`)
+- the link update in T is still the longest path (+8.1 ps at SS): the state forwarded from U
+  (`u_n0`) through the pattern sums and the training to the trained direction, which picks
+  the link writes (`runs/signoff-6.rst`)
 - `crossings` takes the raw `rst_n` gating of the training and request handshakes on its written
   reason only
-- mutants 14, 16, 95 and 104 survive the sign-off check: 14 cannot reach an output because the
+- mutants 14, 16, 95 and 103 survive the sign-off check: 14 cannot reach an output because the
   state forwarding hides it (`runs/mutants-4.rst`), 16 is caught only by the counters run, 95
-  and 104 are proved equivalent for one slot (`runs/mutants-3.rst`)
+  and 103 are proved equivalent for one slot, and the step to all 18 slots is reasoning, not a
+  run (`runs/mutants-5.rst`)
 - the pin-to-pin path from `reg_rst_n` to `reg_ack` has no bound, with the reason in the
   constraints (RESETS)
 - the abstract obstructs every layer over the whole outline, the keep-out included
@@ -133,7 +138,7 @@ the routed database, floorplan and abstract check, clock skew and insertion repo
 clock-gate report at SS and FF, scan shift simulation of the final netlist, reset simulation,
 timing-model check). It runs them all and fails at the end if one failed. At eight threads on
 a shared machine the stages took about 80 minutes and the sign-off run with the own checks 35
-minutes (`runs/signoff-5.rst`, `runs/release-1.rst`). `make release` does the same from a clean
+minutes (`runs/signoff-5.rst`, `runs/release-1.rst`, `runs/signoff-6.rst`). `make release` does the same from a clean
 checkout with the release bars and fails on any local change.
 
 | target | does |
