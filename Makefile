@@ -134,8 +134,10 @@ picture: place
 	klayout -zz -rd boxes=build/picture/boxes.txt -rd png=doc/l2pf_placed.png -rd width=400 -rd height=600 \
 	  -r scripts/layout_picture.py
 
+# The floorplan and scan check judges the detailed placement: the global placer may leave a few
+# cells over the keep-out's cut rows, which legalization moves out (runs/closure-2.rst).
 test: model-check bench-signoff check-cell-report reset-sim reset-sim-case early-global \
-  check-floorplan-global check-floorplan-cases scan-sim scan-sim-case
+  check-floorplan check-floorplan-cases scan-sim scan-sim-case
 	@echo "test: 10 passed, 0 failed"
 
 FORCE:

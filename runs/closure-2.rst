@@ -151,6 +151,25 @@ derates and fails every setup or hold more than 7 ps from it (6ce8a36). The case
 of the arc, by +40 and by -20 ps; both fail (35.6 and -24.4 ps from the flat netlist without
 derates), and the second would have passed the old check.
 
+Keep-out at global placement
+----------------------------
+
+A dry run of ``.ci/run`` on f79e4db failed in the floorplan check of the global placement
+(``make check-floorplan-global`` on ``3_2_scan.odb``)::
+
+    FAIL: instance place9450 (BUFx2_ASAP7_75t_L) in the keep-out
+    FAIL: instance _61774_ (AOI211x1_ASAP7_75t_L) in the keep-out
+    FAIL: instance _61782_ (OA211x2_ASAP7_75t_L) in the keep-out
+    check_floorplan: 3 failures in .../3_2_scan.odb
+
+The same three cells lie there in the global placement of trial-d and trial-f. The keep-out has
+its rows cut and M1 to M4 blocked, but no placement blockage, and the global placer does not
+follow rows. Detailed placement moves the cells out: the check passes on ``3_place.odb`` and
+on the final database of trial-f. Release 1.0's global placement had no cell there. A hard
+placement blockage over the keep-out in the floorplan would keep the global placer out too, but
+it changes every stage, so it was not made on the signed-off build. ``make test`` now runs the
+check on the detailed placement (``make check-floorplan``), which adds the place stage to CI.
+
 Not done
 --------
 
@@ -162,5 +181,6 @@ Not done
 - trial-f took trial-d's stages up to placement; a build of its inputs from an empty folder
   repeats them exactly at eight threads (the placement and tree reports of a third clone were
   the same), but a release run of it was not part of this record.
+- The keep-out has no placement blockage (above).
 - Mutants 14 and 16 were not worked on; the one-slot proofs of 95 and 103 are in
   ``mutants-5.rst``.

@@ -104,6 +104,9 @@ Open:
   run (`runs/mutants-5.rst`)
 - the pin-to-pin path from `reg_rst_n` to `reg_ack` has no bound, with the reason in the
   constraints (RESETS)
+- the keep-out has cut rows and routing blockages but no placement blockage, so the global
+  placement of the current build left 3 cells over it, which detailed placement moved out; the
+  floorplan check in CI therefore judges the detailed placement (`runs/closure-2.rst`)
 - the abstract obstructs every layer over the whole outline, the keep-out included
 - the timing models carry no OCV and only the latest clock-to-output (`runs/views-1.rst`)
 
@@ -127,9 +130,10 @@ Open:
 The test command is `make test`, which CI runs through `.ci/run`. It checks the replay cases
 against the model, runs `signoff run signoff/l2pf.toml --only lock,design,bench,coverage,mutants`,
 runs the four-state reset simulation, runs the flow from the restricted libraries through
-global placement and scan stitching at full size, runs `signoff run --early` on that database,
-and runs the floorplan and scan check and the scan shift simulation. Each of the project's
-own checks also runs on a bad input, where it must fail.
+global placement and scan stitching at full size, runs `signoff run --early` on that database
+and the scan shift simulation on its chains, then places it in detail and runs the floorplan
+and scan check on the detailed placement. Each of the project's own checks also runs on a bad
+input, where it must fail.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS and the views, then runs
 the whole `signoff run signoff/l2pf.toml` and the project's own checks on the routed data
