@@ -1,15 +1,66 @@
-Arzamas-L2PF release 1.0
-========================
+Arzamas-L2PF releases
+=====================
 
-Release 1.0 hands ``l2pf``, the L2 multi-stride prefetch engine, to chip integration as one hard
+A release hands ``l2pf``, the L2 multi-stride prefetch engine, to chip integration as one hard
 block in ASAP7 at 850 MHz (SS, 0.63 V, 100 C) on the restricted cell list. It is built by
 ``make release`` from a clean checkout of the release commit. That target refuses a checkout
 with local changes, rebuilds every stage and prints the wall-clock time of each, runs
 ``signoff run signoff/l2pf.toml --release`` and every check of the project's own with the
 bad-input cases of the hand-off checks, and fails at the end if any of them failed.
 
-State
------
+Release 1.1
+-----------
+
+Release 1.1 is commit 349bdac (tag ``v1.1`` where tags reach the repository). Its RTL reads the
+link sets of an event in S, makes the lookup compares a cycle ahead and precomputes the slot and
+filter gate enables (runs/closure-2.rst), and its flow splits the clock leaves estimated over
+60 ps. Its release run (runs/release-2.rst) built every stage from an empty build folder in one
+clean clone at eight threads, and ended::
+
+    SIGNOFF PASS l2pf: 30 passed; not applicable: frozen, antenna, levels, faults
+    release-checks: every check passed
+
+Nothing is open in ``signoff/pending``. The views that the run built equal the committed
+``views/``. The record is that of the whole run ``runs/signoff-6.rst`` (commit 8eba111) on the
+same flow inputs.
+
+=============================  =====================  ========================================
+figure                         specification          runs/signoff-6.rst, runs/release-2.rst
+=============================  =====================  ========================================
+setup WNS at SS, func          0 or more              +8.1 ps, no ECO swap
+hold WNS, func                 0 or more              +27.7 ps (SS), +18.7 ps (TT), +4.5 ps (FF)
+port skew at SS                at most 58.8 ps        17.0 ps (0 of 277 port registers over)
+clock-pin slew at TT           at most 60 ps          52.8 ps
+data slew                      at most 320 ps         287.3 ps (SS)
+clock-gate enables (own)       5% of the period       worst 106.1 ps of gating setup at SS
+instances                      about 47,000           53,352 synthesized, 56,490 routed
+excluded cells                 0                      0
+SLVT share                     at most 28%            8.8% routed
+static IR drop at bumps        at most 2.5%           1.52% VDD, 1.47% VSS
+training to request            at most 9 cycles       8
+training events per kcycle     at least 1000          1000
+=============================  =====================  ========================================
+
+Known limits of 1.1:
+
+- The link update in T is the longest path, +8.1 ps at SS (runs/signoff-6.rst).
+- The clock-pin slew of the split and upsized leaves rests on their routing (runs/closure-2.rst).
+- The keep-out has no placement blockage; the global placement leaves 3 cells over it, which
+  detailed placement moves out (runs/closure-2.rst).
+- The timing models are optimistic at the ports: setup and hold carry no OCV derate, and each
+  output has only its latest clock-to-output arc. Without derates they agree with the flat
+  netlist within 7 ps (runs/views-1.rst, runs/closure-2.rst). The top signs off its boundary
+  with the flat netlist and SPEF.
+- The register file has only a typical view, derated 10%. Every figure on a path through a
+  macro, and the models' clock latency, are estimates.
+- The abstract obstructs every layer over the whole outline, the northeast keep-out included.
+  A sensor placed inside the outline needs a cut-out that the flow does not make.
+- The static IR drop assumes the bump feed of the integration notes (Power) and the macro power
+  of the Liberty view plus 3 mW, so it is an estimate.
+- The open items of the README (State) apply.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 26639bc (tag ``v1.0`` where tags reach the repository). Its release run
 (runs/release-1.rst) built every stage from an empty build folder in a clean clone at eight
@@ -26,8 +77,8 @@ The release bars compare the run's figures with ``runs/signoff.csv``, and the co
 ``runs/signoff-5.rst`` on the same flow inputs (commit 36c2b6e), and the release run must rebuild
 the same database to stay within 2% of it.
 
-Contents
---------
+Contents of each release
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 - RTL of the block and its testbench, reference model and replay cases
 - constraints for the functional and shift modes
@@ -39,8 +90,8 @@ Contents
 - the cell-list script and the cell and Vt report (doc/cell_report.rst)
 - the plan, interface notes, integration notes, verification notes and design review
 
-Figures
--------
+Figures of 1.0
+~~~~~~~~~~~~~~
 
 =============================  =====================  ========================================
 figure                         specification          runs/release-1.rst
@@ -58,8 +109,8 @@ training to request            at most 9 cycles       8
 training events per kcycle     at least 1000          1000
 =============================  =====================  ========================================
 
-Known limits
-------------
+Known limits of 1.0
+~~~~~~~~~~~~~~~~~~~
 
 - Setup at SS is met after the ECO's 18 Vt swaps; before them the routed database read
   -13.7 ps on the update of the link sets' valid bits (runs/closure-1.rst).
@@ -76,4 +127,4 @@ Known limits
   A sensor placed inside the outline needs a cut-out that the flow does not make.
 - The static IR drop assumes the bump feed of the integration notes (Power) and the macro power
   of the Liberty view plus 3 mW, so it is an estimate.
-- The open items of the README (State) apply.
+- The open items of the README (State) of commit 26639bc apply.

@@ -178,9 +178,8 @@ Not done
   +8.1 ps at SS (``signoff-6.rst``). Its next fix would register the forwarded pattern sums in U.
 - Why trial-g, which splits seven leaves, lost 30 ps of setup between the second repair and the
   routed database was not studied.
-- trial-f took trial-d's stages up to placement; a build of its inputs from an empty folder
-  repeats them exactly at eight threads (the placement and tree reports of a third clone were
-  the same), but a release run of it was not part of this record.
+- trial-f took trial-d's stages up to placement. The release run of ``release-2.rst`` built the
+  same inputs in one clone and repeated its figures.
 - The keep-out has no placement blockage (above).
 - Mutants 14 and 16 were not worked on; the one-slot proofs of 95 and 103 are in
   ``mutants-5.rst``.

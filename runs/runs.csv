@@ -42,3 +42,4 @@ trial-e,2026-12-21,ec3a95f (cts stage of 70960c7: every leaf over 45 ps split),g
 trial-g,2026-12-21,ec3a95f (leaves over 50 ps split),make views,+8.79 (-21.63 before the ECO; 12 swaps),0,+3.1 (FF),0,0,,,,7 leaves split; stages up to placement from trial-d; not signed off; records runs/closure-2.rst
 trial-f,2026-12-21,ec3a95f (flow of 3d07dc8: leaves over 60 ps split),make views,+8.08 before the ECO; no swap,0,+4.5 (FF),0,0,56490,7685.6 (cells),50.5,3 leaves split and 14 upsized; stages up to placement from trial-d; the build of signoff-6; records runs/closure-2.rst
 signoff-6,2026-12-21,ec3a95f (flow 3d07dc8; views 87b5068),make signoff,+8.1 (no ECO swap),0,+4.5 (FF),0,0,56490,7685.6 (cells),50.5,SIGNOFF PASS 29 passed; every own check passed; port skew 17.0 ps; clock slew 52.8 ps; ir-bumps 1.52% and 1.47%; gating setup 106.1 ps; 296 scan-hop buffers; records runs/signoff-6.rst
+release-2,2026-12-21,ec3a95f (release commit 349bdac),make release,+8.1 (no ECO swap),0,+4.5 (FF),0,0,56490,7685.6 (cells),50.5,every stage built in one clean clone from an empty build folder at eight threads; SIGNOFF PASS with --release 30 passed (record 19 of 19); every own check and the bad-input cases passed; views equal to the committed ones; records runs/release-2.rst

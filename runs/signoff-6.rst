@@ -103,7 +103,6 @@ The project's own checks
 Not done
 --------
 
-- No release run (``make release`` from an empty build folder) of this build was made before
-  this record. Stages up to placement came from trial-d's clone, not from an empty folder in this
-  one; the placement reports of both are the same.
+- Stages up to placement came from trial-d's clone, not from an empty folder in this one. The
+  release run of ``release-2.rst`` built every stage in one clone and repeated these figures.
 - The DRC deck ran on 55 of the 273 windows, as on every run.

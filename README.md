@@ -49,14 +49,15 @@ earlier build of `runs/signoff-5.rst` and `runs/release-1.rst`.
 
 ## State
 
-The block is signed off on commit 87b5068 and the commits after it, which change only records,
-documents and the project's own checks: setup at SS is met on the routed database without the
-ECO, and every clock-gate enable has more than 5% of the period. Release 1.0 is commit 26639bc
-(tag `v1.0` where tags reach the repository), the build before the link sets were read in S;
-its release run rebuilt every stage from an empty build folder in a clean clone and repeated
-its record (`runs/release-1.rst`, `doc/release.rst`). No release run has been made of the
-current build: its record run used a build whose stages up to placement came from another
-clone of the same inputs (`runs/signoff-6.rst`).
+The block is signed off. Release 1.1 is commit 349bdac (tag `v1.1` where tags reach the
+repository): setup at SS is met on the routed database without the ECO, and every clock-gate
+enable has more than 5% of the period. Its release run built every stage from an empty build
+folder in one clean clone at eight threads, and `signoff run signoff/l2pf.toml --release` ended
+SIGNOFF PASS with 30 checks passed, nothing pending and its figures equal to those of
+`runs/signoff-6.rst`; every own check and the bad-input cases of the hand-off checks passed
+(`runs/release-2.rst`, `doc/release.rst`). Later commits change only documents and run
+records. Release 1.0 (commit 26639bc, `runs/release-1.rst`) is the build before the link sets
+were read in S.
 
 Closed:
 - specification (`doc/plan.rst`, `doc/interface.rst`), integration notes, design review table
@@ -85,11 +86,10 @@ Closed:
 - cell-list script in the plan (Cell list) and the cell and Vt report (`doc/cell_report.rst`)
 - clock-gate report at SS and FF (`make clock-gate-report`, `runs/clock-gates-1.rst`)
 - `make release`: the whole flow, the sign-off run with the release bars and every own check;
-  release 1.0 cut on commit 26639bc (`runs/release-1.rst`)
+  release 1.0 cut on commit 26639bc (`runs/release-1.rst`) and release 1.1 on commit 349bdac
+  (`runs/release-2.rst`)
 
 Open:
-- no release run of the current build: `make release` from an empty build folder has not been
-  run on 87b5068 or later
 - the clock-pin slew of the split and upsized leaves rests on their routing: 52.8 ps here, while
   splits from 50 ps instead of 60 ps cost 30 ps of routed setup on another build (trial-g,
   `runs/closure-2.rst`)
