@@ -22,8 +22,10 @@ whose flow inputs are those of commit 3d07dc8 (the RTL of ec3a95f): SIGNOFF PASS
 passed, and every one of the project's own checks passed (`runs/signoff-6.rst`; the RTL change
 and the builds that led to it in `runs/closure-2.rst`). Timing is from sign-off's own extraction
 at SS (0.63 V, 100 C), TT and FF, with 5% OCV, 10% on the macros (typical view only, so macro
-figures are estimates) and the 35 ps setup uncertainty. Release 1.0 (commit 26639bc) is the
-earlier build of `runs/signoff-5.rst` and `runs/release-1.rst`.
+figures are estimates) and the 35 ps setup uncertainty. The release run of commit 349bdac
+(release 1.1) rebuilt the same database and repeated these figures (`runs/release-2.rst`).
+Release 1.0 (commit 26639bc) is the earlier build of `runs/signoff-5.rst` and
+`runs/release-1.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
