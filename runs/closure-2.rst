@@ -49,8 +49,9 @@ RTL::
 
 The bench gives 1000 events per 1000 cycles and 8 cycles from training to request. The mutant
 survivors are 14, 16, 95 and 103 (103 is the old 104), and ``mutants-5.rst`` proves 95 and 103
-equivalent for one slot on the new enable. Synthesis gives 53,372 cells against 50,620 (7,378
-flops, 84 more) and 11,268.8 um2 with the macros against 11,043.3.
+equivalent for one slot on the new enable. The cell report counts 53,352 synthesized instances
+against 50,620 (7,378 flops, 84 more), and Yosys gives 11,268.8 um2 with the macros against
+11,043.3.
 
 Builds
 ------
