@@ -134,11 +134,24 @@ picture: place
 	klayout -zz -rd boxes=build/picture/boxes.txt -rd png=doc/l2pf_placed.png -rd width=400 -rd height=600 \
 	  -r scripts/layout_picture.py
 
-# The floorplan and scan check judges the detailed placement: the global placer may leave a few
-# cells over the keep-out's cut rows, which legalization moves out (runs/closure-2.rst).
-test: model-check bench-signoff check-cell-report reset-sim reset-sim-case early-global \
-  check-floorplan check-floorplan-cases scan-sim scan-sim-case
-	@echo "test: 10 passed, 0 failed"
+# CI runs two branches side by side: the bench, model and reset checks with BENCH_THREADS jobs, and
+# the flow to the detailed placement with NUM_THREADS threads and every check on its databases. The
+# floorplan and scan check judges the global placement and the detailed placement.
+BENCH_THREADS ?= 6
+TEST_BENCH := model-check bench-signoff check-cell-report reset-sim reset-sim-case
+TEST_FLOW := early-global check-floorplan-global check-floorplan check-floorplan-cases scan-sim scan-sim-case
+
+.PHONY: test-bench test-flow
+test:
+	@mkdir -p $(LOGS)
+	$(MAKE) --no-print-directory -j2 --output-sync=target test-bench test-flow
+	@echo "test: $(words $(TEST_BENCH) $(TEST_FLOW)) passed, 0 failed"
+
+test-bench:
+	$(MAKE) --no-print-directory -j1 NUM_THREADS=$(BENCH_THREADS) $(TEST_BENCH)
+
+test-flow:
+	$(MAKE) --no-print-directory -j1 $(TEST_FLOW)
 
 FORCE:
 
@@ -236,8 +249,8 @@ reset-sim-case:
 # does not stop the others; the target fails at the end if any failed.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_CHECKS := signoff-run ir-bumps cell-report-synth cell-report-place cell-report-final \
-  cell-report-routed check-floorplan-final clock-report clock-gate-report scan-sim-final reset-sim \
-  timing-model-check
+  cell-report-routed check-floorplan-final abstract-top-check clock-report clock-gate-report scan-sim-final \
+  reset-sim timing-model-check
 
 .PHONY: signoff signoff-checks $(SIGNOFF_CHECKS) clock-report-case clock-gate-report-case
 
@@ -351,9 +364,9 @@ picture-routed: finish
 # The LEF abstract and the timing models are committed in views/; make handoff copies them there
 # from the views of the build, and the sign-off run's rebuilt check compares the two.
 STA := sta -no_init -no_splash -exit
-HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib
+HANDOFF_VIEWS := $(DESIGN).lef $(foreach corner,SS TT FF,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner)_early.lib)
 
-.PHONY: handoff integration-tables timing-model-check timing-model-check-case check-lef-case \
+.PHONY: handoff integration-tables timing-model-check timing-model-check-case check-lef-case abstract-top-check \
   cell-document picture-layout release release-checks
 
 handoff: views
@@ -378,7 +391,8 @@ picture-layout: finish
 integration-tables: views
 	$(PYTHON) scripts/port_table.py --build $(BUILD) --run $(CELL_RUN) --out doc/integration_tables.rst
 
-# Each Liberty model against the flat final netlist and its SPEF, at SS and FF.
+# Each Liberty model, the latest for max and the early for min analysis, against the flat final
+# netlist and its SPEF, at SS and FF.
 timing-model-check:
 	@mkdir -p $(LOGS); failed=""; \
 	for corner in SS FF; do \
@@ -389,7 +403,8 @@ timing-model-check:
 
 # The model check must fail on a copy of the SS model with one setup arc 40 ps longer, and on one
 # with it 20 ps shorter, which stays inside the derate's range but not within 7 ps of the flat
-# netlist without derates.
+# netlist without derates; and on a copy of the SS early model with the clock-to-output of
+# tr_ready 20 ps earlier.
 timing-model-check-case:
 	@mkdir -p $(LOGS)
 	for shift in 40 -20; do \
@@ -401,17 +416,43 @@ timing-model-check-case:
 	  fi; \
 	  grep 'FAIL' $(LOGS)/check_model_arc_shifted_$$shift.log; \
 	done
+	MODEL_ARC_SHIFT=-20 tclsh tests/cases/model_early_arc_shifted.tcl
+	@if MODEL_CORNER=SS MODEL_EARLY_LIB=$(BUILD)/cases/l2pf_SS_early_arc_shifted_-20.lib \
+	    MODEL_TABLE=$(BUILD)/cases/model_check_early_arc_shifted.txt $(STA) scripts/model_check.tcl \
+	    > $(LOGS)/check_model_early_arc_shifted.log 2>&1; then \
+	  echo "model_check passed an early model with a clock-to-output arc moved by -20 ps"; exit 1; \
+	fi
+	grep -E '^tr_ready +early .*FAIL: .* ps from the flat netlist without derates' $(LOGS)/check_model_early_arc_shifted.log
 
 # The abstract check must fail on a copy with a pin on the wrong layer, an obstruction missing and
-# a supply pin off M9.
+# a supply pin off M9; on one that obstructs M1 in the keep-out; and on one that leaves part of the
+# block's own area open on M3. The top placement check must fail on the abstract as
+# write_abstract_lef gives it, without the OVERLAP footprint.
+LEF_CASES := lef_bad_abstract:^FAIL lef_keepout_obstructed:'^FAIL: abstract obstructs M1 in the keep-out' \
+  lef_block_open:'^FAIL: abstract leaves [0-9.]+ um2 of the block.s own area open on M3'
 check-lef-case:
 	@mkdir -p $(LOGS)
-	tclsh tests/cases/lef_bad_abstract.tcl
-	@if CHECK_DB=$(BUILD)/6_final.odb CHECK_LEF=$(BUILD)/cases/lef_bad_abstract.lef $(OPENROAD) \
-	    scripts/check_floorplan.tcl > $(LOGS)/check_lef_bad_abstract.log 2>&1; then \
-	  echo "check_floorplan passed a bad abstract"; exit 1; \
+	@for entry in $(LEF_CASES); do \
+	  name=$${entry%%:*}; expected=$${entry#*:}; \
+	  tclsh tests/cases/$$name.tcl; \
+	  if CHECK_DB=$(BUILD)/6_final.odb CHECK_LEF=$(BUILD)/cases/$$name.lef $(OPENROAD) \
+	      scripts/check_floorplan.tcl > $(LOGS)/check_$$name.log 2>&1; then \
+	    echo "check_floorplan passed the bad abstract $$name"; exit 1; \
+	  fi; \
+	  grep -E "$$expected" $(LOGS)/check_$$name.log; \
+	done
+	@if TOP_LEF=$(BUILD)/abstract/$(DESIGN)_bloated.lef TOP_WORK=$(BUILD)/cases/abstract_top \
+	    $(OPENROAD) scripts/abstract_top_check.tcl > $(LOGS)/check_abstract_top_bloated.log 2>&1; then \
+	  echo "abstract_top_check passed an abstract without the OVERLAP footprint"; exit 1; \
 	fi
-	grep '^FAIL' $(LOGS)/check_lef_bad_abstract.log
+	grep '^FAIL' $(LOGS)/check_abstract_top_bloated.log
+
+# The top's placer, with the technology's OVERLAP layer restored in a run-time copy, reads the
+# abstract's L-shaped footprint: cells in the keep-out stand clear of the block, cells in its own
+# area overlap it.
+abstract-top-check:
+	TOP_LEF=$(BUILD)/views/$(DESIGN).lef TOP_WORK=$(BUILD)/abstract_top $(OPENROAD) scripts/abstract_top_check.tcl 2>&1 \
+	  | tee $(LOGS)/abstract_top_check.log
 
 # RELEASE
 # make release rebuilds every stage from a clean checkout, printing the wall-clock time of each,

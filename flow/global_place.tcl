@@ -54,6 +54,47 @@ global_connect
 # diverge late on this floorplan (half-perimeter wirelength rose up to 2.7 times). Congestion is
 # estimated afterwards.
 global_placement -timing_driven -density $place_density
+
+# KEEP-OUT
+# The global placer reads the keep-out's blockage and its cut rows only as full bins in its density
+# model, and stops at 10% overflow, so a few cells can end partly or wholly inside it: on the build
+# of release 1.1, two cells 0.09 um over its west edge and a buffer that the timing-driven repair
+# inserted 1.2 um inside. Each movable cell that overlaps a hard placement blockage moves to the
+# nearer of the blockage's west and south edges, so that the global placement that scan stitching
+# and the floorplan check read has none there.
+set moved 0
+set largest 0
+foreach blockage [$block getBlockages] {
+  if { [$blockage isSoft] } {
+    continue
+  }
+  set box [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if { [$inst isFixed] } {
+      continue
+    }
+    set cell [$inst getBBox]
+    if { [$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax]
+         || [$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set west [expr { [$cell xMax] - [$box xMin] }]
+    set south [expr { [$cell yMax] - [$box yMin] }]
+    if { $west <= $south } {
+      $inst setLocation [expr { $x - $west }] $y
+    } else {
+      $inst setLocation $x [expr { $y - $south }]
+    }
+    set distance [expr { min($west, $south) }]
+    puts [format "global_place: moved %s (%s) %.3f um out of the blockage" [$inst getName] \
+      [[$inst getMaster] getName] [expr { $distance / double([$block getDbUnitsPerMicron]) }]]
+    incr moved
+    set largest [expr { max($largest, $distance) }]
+  }
+}
+puts [format "global_place: %d cells moved out of placement blockages, the largest move %.3f um" \
+  $moved [expr { $largest / double([$block getDbUnitsPerMicron]) }]]
 estimate_parasitics -placement
 report_worst_slack -max > $report_dir/3_1_global_place_slack.rpt
 

@@ -12,9 +12,77 @@ if { [info exists ::env(L2PF_VIEW_CORNER)] } {
   set view_corner $::env(L2PF_VIEW_CORNER)
 }
 
+# ABSTRACT WITH THE KEEP-OUT OPEN
+# write_abstract_lef -bloat_occupied_layers obstructs every layer over the whole outline. The top
+# places its thermal sensor and process monitor in the northeast keep-out and reaches them on M1 to
+# M4, so the abstract leaves the keep-out open on M1 to M4 and on the implant layers, where the
+# block has no cell, wire or via. M5 to M9 stay obstructed over the whole outline: the supply
+# straps on M5 to M9 cross the keep-out, and signal routes on M5 to M7 may. OVERLAP shapes give the
+# L-shaped footprint, written last in OBS, so that a reader whose technology has no OVERLAP layer
+# drops only them.
+proc write_keepout_abstract { source target } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set width [expr { [$die dx] / double($dbu) }]
+  set height [expr { [$die dy] / double($dbu) }]
+  set ko_x [expr { ([$core xMax] - round($::keepout_size * $dbu) - [$die xMin]) / double($dbu) }]
+  set ko_y [expr { ([$core yMax] - round($::keepout_size * $dbu) - [$die yMin]) / double($dbu) }]
+  set whole [format "     RECT  0 0 %.3f %.3f ;" $width $height]
+  set open [format "     RECT  0 0 %.3f %.3f ;\n     RECT  0 %.3f %.3f %.3f ;" \
+    $width $ko_y $ko_y $ko_x $height]
+
+  set handle [open $source]
+  set text [read $handle]
+  close $handle
+  if { ![regexp -indices {\n  OBS\n(.*?)\n  END\n} $text -> body] } {
+    error "views: no OBS section in $source"
+  }
+  set layers {}
+  foreach { -> layer rect } [regexp -all -inline {LAYER (\S+) ;\n\s*RECT\s+([^;]*);} [string range $text {*}$body]] {
+    lappend layers $layer
+    lassign [regexp -all -inline {\S+} $rect] x0 y0 x1 y1
+    if { $x0 != 0 || $y0 != 0 || abs($x1 - $width) > 0.0005 || abs($y1 - $height) > 0.0005 } {
+      error "views: the $layer obstruction of $source is not the whole outline"
+    }
+  }
+  set tech [ord::get_db_tech]
+  set lines {}
+  set opened {}
+  foreach layer $layers {
+    set tech_layer [$tech findLayer $layer]
+    lappend lines "    LAYER $layer ;"
+    if { $layer in {M1 M2 M3 M4} || [$tech_layer getType] eq "IMPLANT" } {
+      lappend lines $open
+      lappend opened $layer
+    } elseif { [$tech_layer getType] eq "ROUTING" } {
+      lappend lines $whole
+    } else {
+      error "views: unexpected obstruction layer $layer in $source"
+    }
+  }
+  foreach layer {M1 M2 M3 M4} {
+    if { $layer ni $opened } {
+      error "views: $source has no $layer obstruction"
+    }
+  }
+  lappend lines "    LAYER OVERLAP ;" $open
+  set text [string replace $text {*}$body [join $lines "\n"]]
+  set handle [open $target w]
+  puts -nonewline $handle $text
+  close $handle
+  puts [format "views: abstract open over the keep-out (%.3f, %.3f) to (%.3f, %.3f) um on %s" \
+    $ko_x $ko_y $width $height [join $opened {, }]]
+}
+
 if { $view_corner eq "" } {
   # ABSTRACT AND NETLIST
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  # The abstract as write_abstract_lef gives it is kept outside views/ for the bad-input case of
+  # the top placement check.
+  file mkdir $build_dir/abstract
+  write_abstract_lef -bloat_occupied_layers $build_dir/abstract/${design}_bloated.lef
+  write_keepout_abstract $build_dir/abstract/${design}_bloated.lef $views_dir/$design.lef
   set physical {}
   foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] getName }]] {
     if { [[[ord::get_db] findMaster $master] getType] in {CORE_SPACER CORE_WELLTAP} } {
@@ -67,9 +135,87 @@ read_sdc $sdc_views
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_timing_model -library_name ${design}_$view_corner -cell_name $design $views_dir/${design}_$view_corner.lib
-foreach view [list ${design}_$view_corner.lib ${design}_$view_corner.spef] {
+
+# EARLY MODEL FOR MIN ANALYSIS
+# write_timing_model gives each output one arc from each clock or input, from the latest path. The
+# early model is a copy whose clock-to-output and input-to-output tables are moved by the
+# difference between the earliest and the latest arrival at the port, each timed here without
+# derates as the model is: the output's driver and the load axis are those of the latest arc, so
+# only the offset changes. Setup, hold and clock tree arcs are copied as they are; the hold at each
+# input is already the largest over its registers. The top reads it for min analysis
+# (read_liberty -min) and the latest model for max analysis.
+unset_timing_derate
+proc port_arrival { related port rf min_max } {
+  set from [expr { [llength [get_clocks -quiet $related]] ? [get_clocks $related] : [get_ports $related] }]
+  foreach extra {{} -unconstrained} {
+    set ends [find_timing_paths -from $from -${rf}_to [get_ports $port] -path_delay $min_max \
+      -group_path_count 1 -endpoint_path_count 1 {*}$extra]
+    if { [llength $ends] } {
+      return [expr { [[lindex $ends 0] data_arrival_time] * 1e12 }]
+    }
+  }
+  error "views: no $min_max path from $related to $port ($rf)"
+}
+set handle [open $views_dir/${design}_$view_corner.lib]
+set lines [split [read $handle] "\n"]
+close $handle
+set early_lines {}
+set pin ""
+set output 0
+set related ""
+set kind ""
+set table ""
+set moved 0
+set largest 0.0
+set shift_table {}
+foreach line $lines {
+  if { [regexp {^\s*library \((\S+)\) \{} $line -> name] } {
+    set line [string map [list "($name)" "(${name}_early)"] $line]
+  } elseif { [regexp {^\s*pin\("([^"]+)"\) \{} $line -> pin] } {
+    set output 0
+    set related ""
+    set kind ""
+  } elseif { [regexp {^\s*direction : output;} $line] } {
+    set output 1
+  } elseif { [regexp {^\s*related_pin : "([^"]+)";} $line -> related] } {
+  } elseif { [regexp {^\s*timing_type : (\S+);} $line -> kind] } {
+  } elseif { [regexp {^\s*(cell_rise|cell_fall)\(} $line -> table] } {
+  } elseif { [regexp {^\s*(rise_transition|fall_transition)\(} $line] } {
+    set table ""
+  } elseif { $output && $table ne "" && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail] } {
+    if { $kind ni {rising_edge combinational} } {
+      error "views: output $pin has a $kind arc from $related"
+    }
+    set rf [expr { $table eq "cell_rise" ? "rise" : "fall" }]
+    set key "$pin $related $rf"
+    if { ![dict exists $shift_table $key] } {
+      set late [port_arrival $related $pin $rf max]
+      set early [port_arrival $related $pin $rf min]
+      dict set shift_table $key [expr { $early - $late }]
+    }
+    set shift [dict get $shift_table $key]
+    if { $shift > 0.0005 } {
+      error "views: the earliest arrival at $pin from $related ($rf) lies after the latest"
+    }
+    set largest [expr { min($largest, $shift) }]
+    set line "$head[join [lmap value [split $values ,] { format %.5f [expr { [string trim $value] + $shift }] }] ,]$tail"
+    incr moved
+    set table ""
+  }
+  lappend early_lines $line
+}
+if { $moved == 0 } {
+  error "views: no output arc moved in the early model"
+}
+set handle [open $views_dir/${design}_${view_corner}_early.lib w]
+puts -nonewline $handle [join $early_lines "\n"]
+close $handle
+puts [format "views: early model with %d output tables of %d arcs moved, by up to %.1f ps" \
+  $moved [llength [lsort -unique [lmap key [dict keys $shift_table] { lrange $key 0 1 }]]] $largest]
+
+foreach view [list ${design}_$view_corner.lib ${design}_${view_corner}_early.lib ${design}_$view_corner.spef] {
   if { ![file exists $views_dir/$view] || [file size $views_dir/$view] == 0 } {
     error "views: $view was not written"
   }
 }
-puts "views: wrote ${design}_$view_corner.lib and ${design}_$view_corner.spef"
+puts "views: wrote ${design}_$view_corner.lib, ${design}_${view_corner}_early.lib and ${design}_$view_corner.spef"

@@ -352,9 +352,57 @@ if { $stitched == 0 } {
   fail "[expr { $scan_flops - $stitched }] scan flops have an open SI"
 }
 
+# Area of the regions (lists of x0 y0 x1 y1) that no shape covers, by the grid of all their edges.
+proc uncovered_area { shapes regions } {
+  set xs {}
+  set ys {}
+  foreach box [concat $shapes $regions] {
+    lassign $box x0 y0 x1 y1
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for { set i 0 } { $i < [llength $xs] - 1 } { incr i } {
+    set xa [lindex $xs $i]
+    set xb [lindex $xs [expr { $i + 1 }]]
+    set cx [expr { ($xa + $xb) / 2.0 }]
+    for { set j 0 } { $j < [llength $ys] - 1 } { incr j } {
+      set ya [lindex $ys $j]
+      set yb [lindex $ys [expr { $j + 1 }]]
+      set cy [expr { ($ya + $yb) / 2.0 }]
+      set inside 0
+      foreach box $regions {
+        lassign $box x0 y0 x1 y1
+        if { $cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1 } {
+          set inside 1
+          break
+        }
+      }
+      if { !$inside } {
+        continue
+      }
+      set covered 0
+      foreach box $shapes {
+        lassign $box x0 y0 x1 y1
+        if { $cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1 } {
+          set covered 1
+          break
+        }
+      }
+      if { !$covered } {
+        set area [expr { $area + ($xb - $xa) * ($yb - $ya) }]
+      }
+    }
+  }
+  return $area
+}
+
 # LEF ABSTRACT
 # With CHECK_LEF the hand-off abstract is held to the same rules as the database: its size, the
-# side and layer of every signal pin, the keep-out closed on M1 to M4, and the supply pins on M9.
+# side and layer of every signal pin, the keep-out open and the block's own area closed on M1 to M4,
+# M5 to M9 closed, the OVERLAP footprint, and the supply pins on M9.
 set pin_layers { west M4 east M4 north M5 south M5 }
 set supply_layer M9
 if { [info exists ::env(CHECK_LEF)] && $::env(CHECK_LEF) ne "" } {
@@ -507,20 +555,62 @@ if { [info exists ::env(CHECK_LEF)] && $::env(CHECK_LEF) ne "" } {
       }
     }
 
-    # The keep-out must stay closed to the top's routing on M1 to M4.
-    foreach layer $keepout_layers {
-      set covered 0
-      foreach shape $lef_obstructions {
-        lassign $shape shape_layer x0 y0 x1 y1
-        if { $shape_layer eq $layer && $x0 <= $lef_ko_x0 && $y0 <= $lef_ko_y0
-             && $x1 >= $width - 0.001 && $y1 >= $height - 0.001 } {
-          set covered 1
-        }
-      }
-      if { !$covered } {
-        fail "no $layer obstruction of the abstract covers the keep-out"
+    # The keep-out is open to the top on M1 to M4 and on the implant layers, and the block's own
+    # area, the outline without the keep-out, is closed on them. M5 to M9 are closed over the whole
+    # outline. The OVERLAP shapes are the block's own area, so that the top's placer sees the
+    # L-shaped footprint.
+    set tolerance 0.001
+    set own_area [list [list 0 0 $width $lef_ko_y0] [list 0 $lef_ko_y0 $lef_ko_x0 $height]]
+    set outline [list [list 0 0 $width $height]]
+    set open_layers [concat $keepout_layers OVERLAP]
+    set closed_layers {M5 M6 M7 M8 M9}
+    foreach shape $lef_obstructions {
+      set layer [lindex $shape 0]
+      set tech_layer [$tech findLayer $layer]
+      if { $layer ni $open_layers && $layer ni $closed_layers
+           && ($tech_layer eq "NULL" || [$tech_layer getType] ne "IMPLANT") } {
+        fail "abstract obstruction on $layer, which is neither a routing nor an implant layer of the plan"
       }
     }
+    set implant_layers {}
+    foreach shape $lef_obstructions {
+      set tech_layer [$tech findLayer [lindex $shape 0]]
+      if { $tech_layer ne "NULL" && [$tech_layer getType] eq "IMPLANT" } {
+        lappend implant_layers [lindex $shape 0]
+      }
+    }
+    set implant_layers [lsort -unique $implant_layers]
+    foreach layer [concat $open_layers $implant_layers $closed_layers] {
+      set shapes {}
+      foreach shape $lef_obstructions {
+        if { [lindex $shape 0] eq $layer } {
+          lappend shapes [lrange $shape 1 4]
+        }
+      }
+      if { [llength $shapes] == 0 } {
+        fail "the abstract has no $layer obstruction"
+        continue
+      }
+      set closed [expr { $layer in $closed_layers }]
+      set region [expr { $closed ? $outline : $own_area }]
+      set open [uncovered_area $shapes $region]
+      if { $open > $tolerance * $tolerance } {
+        fail [format "abstract leaves %.3f um2 of the block's %s open on %s" $open \
+          [expr { $closed ? "outline" : "own area" }] $layer]
+      }
+      if { !$closed } {
+        foreach shape $shapes {
+          lassign $shape x0 y0 x1 y1
+          if { $x1 > $lef_ko_x0 + $tolerance && $y1 > $lef_ko_y0 + $tolerance
+               && $x0 < $width - $tolerance && $y0 < $height - $tolerance } {
+            fail "abstract obstructs $layer in the keep-out: $x0 $y0 $x1 $y1"
+          }
+        }
+      }
+    }
+    puts [format "abstract: keep-out (%.3f, %.3f) to (%.3f, %.3f) um; judged open there: %s; judged closed over the outline: %s" \
+      $lef_ko_x0 $lef_ko_y0 $width $height [join [concat $open_layers $implant_layers] {, }] \
+      [join $closed_layers {, }]]
     puts "abstract: $signal_ports signal ports of the database checked against [dict size $lef_pins] pins"
   }
 }

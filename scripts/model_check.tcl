@@ -15,12 +15,13 @@ if { $corner ni {SS FF} } {
 }
 set views_dir $build_dir/views
 set model [file normalize [setting MODEL_LIB $views_dir/l2pf_$corner.lib]]
+set early_model [file normalize [setting MODEL_EARLY_LIB $views_dir/l2pf_${corner}_early.lib]]
 set netlist [file normalize [setting MODEL_NETLIST $views_dir/l2pf.v]]
 set spef [file normalize [setting MODEL_SPEF $views_dir/l2pf_$corner.spef]]
 set table_file [setting MODEL_TABLE $build_dir/reports/model_check_$corner.txt]
 set lib_dir $root/build/lib
 set libs [concat [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_*_${corner}_*.lib]] $lib_dir/fakeregfile_64x64.lib]
-foreach file [concat $model $netlist $spef $libs] {
+foreach file [concat $model $early_model $netlist $spef $libs] {
   if { ![file exists $file] || [file size $file] == 0 } {
     error "model_check: missing or empty $file"
   }
@@ -51,10 +52,8 @@ set listed {
     "the model's setup and hold margins carry no OCV derate; every one of them agrees within 7 ps with the flat netlist timed without derates, the effect of the ideal input edge that the model is written with"
   late_derate * late -20 5
     "the model's latest clock-to-output holds about half of the 5% late derate"
-  early_path {tr_ready pf_req_valid} early 0 200
-    "the model has one clock-to-output arc, the latest; the earliest path starts at another register (intake_ready_reg for tr_ready, not the reset synchroniser)"
-  early_arc * early 0 60
-    "the model has one clock-to-output arc, the latest, so the earliest output change lacks the spread of the early derate and the shortest path"
+  early_derate * early 0 40
+    "the early model's clock-to-output carries no OCV derate; every one agrees within 7 ps with the flat netlist timed without derates"
   reset_hold {rst_n reg_rst_n} hold missing missing
     "the constraints give the asynchronous reset pins no hold check (set_false_path -hold), so the model has no hold arc"
 }
@@ -188,7 +187,9 @@ if { $side eq "flat" } {
   foreach lib [lsearch -all -inline $libs *INVBUF*] {
     read_liberty $lib
   }
-  read_liberty $model
+  # The latest model for max analysis, the early model for min analysis.
+  read_liberty -max $model
+  read_liberty -min $early_model
   read_verilog $wrapper_file
   link_design l2pf_model_top
   set_cmd_units -time ps -capacitance fF
@@ -203,8 +204,9 @@ if { $side ne "" } {
 }
 
 # BOTH SIDES
-# The derate grows with the path and can hide a wrong arc, so every setup and hold of the model
-# must also lie within 7 ps of a third session, the flat netlist without derates.
+# The derate grows with the path and can hide a wrong arc, so every setup and hold of the model and
+# every earliest clock-to-output of the early model must also lie within 7 ps of a third session,
+# the flat netlist without derates.
 set derate_agreement 7.0
 file mkdir [file dirname $table_file]
 foreach side {flat ideal model} {
@@ -284,7 +286,7 @@ foreach port [lsort -dictionary [dict keys $flat]] {
     set b [dict get $modelled $port $quantity]
     set difference [expr { $b - $a }]
     set note ""
-    if { $quantity in {setup hold} && (![dict exists $ideal $port $quantity]
+    if { $quantity in {setup hold early} && (![dict exists $ideal $port $quantity]
          || abs($b - [dict get $ideal $port $quantity]) > $derate_agreement) } {
       set note "FAIL: [expr { [dict exists $ideal $port $quantity] ?
         [format {%.1f ps from the flat netlist without derates} [expr { $b - [dict get $ideal $port $quantity] }]] :
@@ -317,7 +319,7 @@ if { [llength $rows] == 0 } {
   incr failures
 }
 
-set lines [list "model check at $corner: [file tail $model] against [file tail $netlist] with [file tail $spef]" \
+set lines [list "model check at $corner: [file tail $model] (max) and [file tail $early_model] (min) against [file tail $netlist] with [file tail $spef]" \
   "setup and hold at inputs, latest and earliest clock-to-output at outputs, in ps (model - flat)" \
   [format "%-16s %-6s %9s %9s %8s  %s" port what flat model diff note]]
 set lines [concat $lines $rows]

@@ -16,7 +16,7 @@ proc replace_once { text pattern replacement what } {
   return $text
 }
 set text [replace_once $text {(PIN reg_ack\n(?:[^\n]*\n)*?\s*LAYER )M5} {\1M4} "reg_ack layer"]
-set text [replace_once $text {\n\s*LAYER M3 ;\n\s*RECT [^\n]*\n(\s*LAYER M4 ;\n\s*RECT [^\n]*\n\s*LAYER M5)} "\n\\1" "M3 obstruction"]
+set text [replace_once $text {\n\s*LAYER M3 ;\n(?:\s*RECT [^\n]*\n)+(\s*LAYER M4 ;)} "\n\\1" "M3 obstruction"]
 set text [replace_once $text {(PIN VDD\n(?:[^\n]*\n)*?\s*LAYER )M9} {\1M8} "VDD layer"]
 puts "moved reg_ack to M4, removed the M3 obstruction, moved VDD to M8"
 
