@@ -134,14 +134,17 @@ picture: place
 	klayout -zz -rd boxes=build/picture/boxes.txt -rd png=doc/l2pf_placed.png -rd width=400 -rd height=600 \
 	  -r scripts/layout_picture.py
 
-# CI runs two branches side by side: the bench, model and reset checks with BENCH_THREADS jobs, and
-# the flow to the detailed placement with NUM_THREADS threads and every check on its databases. The
-# floorplan and scan check judges the global placement and the detailed placement.
+# CI runs two branches side by side: the bench, model and reset checks, which read no build stage,
+# with BENCH_THREADS jobs, and the flow with NUM_THREADS threads. In the flow branch the bad-input
+# case of the cell report, which reads the restricted libraries, and the checks of the global
+# placement and its scan chains run beside the detailed
+# placement, and the floorplan and scan check judges both placements.
 BENCH_THREADS ?= 6
-TEST_BENCH := model-check bench-signoff check-cell-report reset-sim reset-sim-case
-TEST_FLOW := early-global check-floorplan-global check-floorplan check-floorplan-cases scan-sim scan-sim-case
+TEST_BENCH := model-check bench-signoff reset-sim reset-sim-case
+TEST_SCAN := check-cell-report early-global check-floorplan-global check-floorplan-cases scan-sim scan-sim-case
+TEST_FLOW := $(TEST_SCAN) check-floorplan
 
-.PHONY: test-bench test-flow
+.PHONY: test-bench test-flow test-scan
 test:
 	@mkdir -p $(LOGS)
 	$(MAKE) --no-print-directory -j2 --output-sync=target test-bench test-flow
@@ -151,7 +154,12 @@ test-bench:
 	$(MAKE) --no-print-directory -j1 NUM_THREADS=$(BENCH_THREADS) $(TEST_BENCH)
 
 test-flow:
-	$(MAKE) --no-print-directory -j1 $(TEST_FLOW)
+	$(MAKE) --no-print-directory -j1 scan
+	$(MAKE) --no-print-directory -j2 --output-sync=target place test-scan
+	$(MAKE) --no-print-directory -j1 check-floorplan
+
+test-scan:
+	$(MAKE) --no-print-directory -j1 $(TEST_SCAN)
 
 FORCE:
 

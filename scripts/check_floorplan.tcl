@@ -116,7 +116,9 @@ foreach row [$block getRows] {
   }
 }
 
-# A via counts when one of its metal layers is a keep-out layer.
+# A via counts when one of its metal layers is a keep-out layer. Wires above the keep-out layers
+# are counted by layer for the abstract's obstructions there.
+set above_keepout {}
 proc via_in_layers { via layers } {
   foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
     if { [$layer getName] in $layers } {
@@ -141,6 +143,8 @@ foreach net [$block getNets] {
         }
       } elseif { [[$sbox getTechLayer] getName] in $keepout_layers } {
         fail "[[$sbox getTechLayer] getName] wire of net [$net getName] in the keep-out"
+      } else {
+        dict incr above_keepout "[[$sbox getTechLayer] getName] supply"
       }
     }
   }
@@ -166,6 +170,9 @@ foreach net [$block getNets] {
         set inside [via_in_layers $via $keepout_layers]
       } else {
         set inside [expr { [[$box getTechLayer] getName] in $keepout_layers }]
+        if { !$inside } {
+          dict incr above_keepout "[[$box getTechLayer] getName] signal"
+        }
       }
       if { $inside } {
         fail "wire or via of net [$net getName] in the keep-out at ([um [$box xMin]], [um [$box yMin]])"
@@ -173,6 +180,11 @@ foreach net [$block getNets] {
     }
   }
 }
+set counts {}
+foreach key [lsort -dictionary [dict keys $above_keepout]] {
+  lappend counts "$key [dict get $above_keepout $key]"
+}
+puts "wire shapes over the keep-out above M4: [expr { [llength $counts] ? [join $counts {, }] : {none} }]"
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
