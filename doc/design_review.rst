@@ -294,3 +294,42 @@ before hand-off. Each led to a change of the design with a run or check of its o
        are upsized as before (3d07dc8).
      - sign-off ``clocks`` slew items at TT
      - 52.8 ps at TT, passes (runs/signoff-6.rst)
+   * - DR-28
+     - Read as chip integration reads it, the abstract of release 1.1 obstructed every layer over
+       the whole outline, the northeast keep-out included, so the top could neither place its
+       thermal sensor and process monitor there nor reach them on M1 to M4.
+     - high
+     - The views stage rewrites the abstract's obstructions: M1 to M4 and the implant layers over
+       the block's own area only, M5 to M9 over the whole outline, and the L-shaped footprint on
+       the OVERLAP layer. The LEF check fails an abstract that obstructs M1 to M4 in the keep-out
+       and one that leaves part of the block's own area open; a top placement check reads the
+       footprint with the technology's OVERLAP layer restored.
+     - ``make check-floorplan-final`` and ``make abstract-top-check`` in ``make signoff``; bad
+       inputs in ``make check-lef-case`` (runs/views-2.rst)
+     - passes
+   * - DR-29
+     - The timing models had one clock-to-output arc per output, the latest, so a top that times
+       hold from the views saw the earliest output change up to 142 ps late at ``tr_ready`` and
+       ``pf_req_valid`` at SS.
+     - high
+     - Each corner session also writes an early model for min analysis, whose output tables are
+       moved to the earliest arrival timed without derates in the same session.
+     - ``make timing-model-check``: every early arc within 7 ps of the flat netlist without
+       derates at SS and FF; bad input in ``make timing-model-check-case`` (runs/views-2.rst)
+     - passes
+   * - DR-30
+     - The records of release 1.1 said that the keep-out had no placement blockage. It has one;
+       the density-driven global placer reads it and still left three cells over it, and CI judged
+       only the detailed placement.
+     - low
+     - Global placement moves every cell that overlaps a hard placement blockage to its nearer
+       edge; CI runs the floorplan check on the global placement again.
+     - ``make check-floorplan-global`` in ``make test`` (runs/keepout-1.rst)
+     - passes
+   * - DR-31
+     - CI took 27 minutes on 349bdac, most of it the bench and the flow one after the other.
+     - low
+     - ``make test`` runs the bench branch and the flow branch side by side, and the checks of the
+       global placement beside the detailed placement.
+     - dry runs of ``.ci/run`` (runs/views-2.rst)
+     - 1,361 s beside a routing run at eight threads

@@ -18,10 +18,16 @@ handoff`` copies the abstract and the timing models into ``views/`` of the repos
 view                        use
 ==========================  =============================================================
 ``l2pf.gds``                layout for the top's GDS merge (copy of the finish stage's)
-``l2pf.lef``                abstract for the top's floorplan and routing (committed)
-``l2pf_SS.lib``             timing model for setup at the slow corner (committed)
-``l2pf_TT.lib``             timing model for power and typical timing (committed)
-``l2pf_FF.lib``             timing model for hold at the fast corner (committed)
+``l2pf.lef``                abstract for the top's floorplan, placement and routing, with
+                            the keep-out open on M1 to M4 (committed; see Keep-out)
+``l2pf_SS.lib``             timing model for max analysis (setup) at the slow corner
+                            (committed)
+``l2pf_SS_early.lib``       early model for min analysis (hold) at the slow corner
+                            (committed)
+``l2pf_TT.lib``,            the same at the typical corner, also for power (committed)
+``l2pf_TT_early.lib``
+``l2pf_FF.lib``,            the same at the fast corner (committed)
+``l2pf_FF_early.lib``
 ``l2pf.v``                  flat netlist without fill and taps, for flat timing
 ``l2pf_SS.spef`` and so on  parasitics of each corner, for flat timing with ``l2pf.v``
 ``l2pf_func.sdc``           the block's own functional constraints, for flat timing
@@ -30,8 +36,11 @@ view                        use
 
 Which view to read in which mode:
 
-- Functional mode, while the top is planned and built: the Liberty models, SS for setup and FF
-  for hold. They are written from the functional constraints only.
+- Functional mode, while the top is planned and built: at each corner the latest model for max
+  analysis and the early model for min analysis (``read_liberty -max l2pf_FF.lib`` and
+  ``read_liberty -min l2pf_FF_early.lib`` in OpenSTA), SS for setup and FF for hold. A tool that
+  reads one model for both analyses must read the early model for hold. The models are written
+  from the functional constraints only.
 - Functional mode at the top's sign-off: the flat netlist with the SPEF of each corner and the
   block's ``l2pf_func.sdc`` loaded beside the top's constraints, because the models are
   optimistic in the ways listed under Timing models.
@@ -127,18 +136,55 @@ Sequencing at power-up and afterwards:
 Keep-out
 --------
 
-The core's northeast 15 by 15 um, with the margin up to the die corner (x 111.468 to 128.628 um,
-y 186.150 to 203.310 um in the abstract), is kept for the core's thermal sensor and process
-monitor. The block places no cell, tap, endcap or rail there and routes nothing on M1 to M4,
-and no signal pin of the block lies there. The floorplan check holds the final database and
-the abstract to this.
+The core's northeast 15 by 15 um, with the margin up to the die corner, is kept for the core's
+thermal sensor and process monitor. In block coordinates (origin at the block's southwest
+corner, orientation R0) it is the box from x 111.468 to 128.628 um and y 186.150 to 203.310 um,
+17.16 um square, and it touches the block's north and east edges.
 
-The abstract is written with every occupied layer obstructed over the whole outline, so it
-also covers the corner on every layer, M1 to M9. A tool that reads it can therefore place and
-route nothing in the corner. The block's own M5 to M7 signal wires and its M8 and M9 supply
-mesh may still cross the corner. If the sensor is to sit inside the block's outline, the
-abstract needs a cut-out there and the block's wires above M4 must be kept out of it, which
-neither the flow nor the abstract provides yet.
+What the block leaves there
+  No row, cell, tap, endcap or follow-pin rail, and no wire or via on M1 to M4; no signal pin.
+  The floorplan sets a hard placement blockage and M1 to M4 routing blockages over the box and
+  cuts the rows one site west of it, and global placement moves out any cell that the
+  density-driven placer leaves over the blockage (runs/keepout-1.rst). The floorplan check holds
+  the global placement, the detailed placement, the final database and the abstract to this.
+
+What the block keeps there
+  M5 to M9. The supply straps of M5, M6, M7 and M8 and five of the M9 pins (VSS at x 112.16,
+  118.16 and 124.16 um, VDD at 115.16 and 121.16 um) cross the box, and the floorplan check
+  counts their shapes there on the final database (``check_floorplan_final.log``). The router may
+  also take M5 to M7 signal wires across it. The abstract therefore obstructs M5 to M9 over the
+  whole outline, the box included.
+
+What the top may place there, and on which layers
+  Standard cells and small hard blocks, such as the sensor and the monitor, on rows of its own,
+  with their pins and wires on M1 to M4 and nothing above M4. Their supply comes in the same way,
+  on M1 to M4 from outside the outline: the block has no supply pin below M9, and its M9 pins
+  over the box cannot be reached through the obstructed M5 to M8.
+
+How the top reaches it
+  From the north and east edges of the block, on M1 to M4. The box is open on those layers and
+  the block's own area is closed on them, so every wire into the box comes from outside the
+  outline.
+
+The abstract
+  ``views/l2pf.lef`` obstructs M1 to M4 and the implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN,
+  SLVTP) over the block's own area only: two rectangles, ``0 0 128.628 186.150`` and
+  ``0 186.150 111.468 203.310``. M5 to M9 are obstructed over the whole outline. The same two
+  rectangles are given on the OVERLAP layer, last in the OBS section, as the block's footprint
+  for the top's placer.
+
+What the top's placer reads
+  The kit's technology LEF has its OVERLAP layer commented out. Read with that file as it is,
+  OpenROAD drops the OVERLAP shapes with warning ODB-0176, reads every other shape, and treats
+  the block as its full rectangle, so that it refuses cells in the keep-out. A top that reads a
+  run-time copy of the technology LEF with the three lines of ``LAYER OVERLAP`` restored sees
+  the L-shaped footprint. ``make abstract-top-check`` does exactly this: it places the block at
+  the origin of a small top, moves one inverter over eleven points and runs ``check_placement``
+  at each. Five points in the keep-out and one outside the outline pass, and five in the block's
+  own area, one of them across the keep-out's west edge, are refused. On the abstract as
+  ``write_abstract_lef`` gives it, without the OVERLAP shapes, the five points in the keep-out are
+  refused too, and the check fails. The check covers the legality check of placement; the top's
+  global placer was not tried.
 
 Power
 -----

@@ -136,14 +136,20 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_timing_model -library_name ${design}_$view_corner -cell_name $design $views_dir/${design}_$view_corner.lib
 
-# EARLY MODEL FOR MIN ANALYSIS
-# write_timing_model gives each output one arc from each clock or input, from the latest path. The
-# early model is a copy whose clock-to-output and input-to-output tables are moved by the
-# difference between the earliest and the latest arrival at the port, each timed here without
-# derates as the model is: the output's driver and the load axis are those of the latest arc, so
-# only the offset changes. Setup, hold and clock tree arcs are copied as they are; the hold at each
-# input is already the largest over its registers. The top reads it for min analysis
-# (read_liberty -min) and the latest model for max analysis.
+# OUTPUT ARCS OF THE LATEST AND THE EARLY MODEL
+# write_timing_model gives each output one arc from each clock or input, from the latest path, as
+# a table over the load. Read back with the constraints' 5 fF, it adds the output pin's own
+# capacitance (the block's net behind the port) to the load and reads up to 14 ps more than the
+# flat netlist at SS. Each output table is therefore moved so that, at the output pin's
+# capacitance plus the constraints' load, it gives the arrival timed here without derates: the
+# latest arrival in the latest model, and the earliest in an early model for min analysis. The
+# output's driver sets the table's slope over the load in both. Setup, hold and clock tree arcs are
+# kept as written; the hold at each input is already the largest over its registers. The top reads
+# the latest model for max analysis and the early model for min analysis (read_liberty -max and
+# -min).
+if { ![regexp {\nset_load (\S+) \[all_outputs\]\n} $sdc_text -> output_load] } {
+  error "views: $sdc_source has no 'set_load LOAD \[all_outputs\]'"
+}
 unset_timing_derate
 proc port_arrival { related port rf min_max } {
   set from [expr { [llength [get_clocks -quiet $related]] ? [get_clocks $related] : [get_ports $related] }]
@@ -156,62 +162,95 @@ proc port_arrival { related port rf min_max } {
   }
   error "views: no $min_max path from $related to $port ($rf)"
 }
-set handle [open $views_dir/${design}_$view_corner.lib]
+# Linear interpolation, and extrapolation beyond the ends, of a table over its index.
+proc table_value { index values load } {
+  set count [llength $index]
+  set i 0
+  while { $i < $count - 2 && $load > [lindex $index [expr { $i + 1 }]] } {
+    incr i
+  }
+  set x0 [lindex $index $i]
+  set x1 [lindex $index [expr { $i + 1 }]]
+  set y0 [lindex $values $i]
+  set y1 [lindex $values [expr { $i + 1 }]]
+  return [expr { $y0 + ($load - $x0) * ($y1 - $y0) / double($x1 - $x0) }]
+}
+proc number_list { text } {
+  return [lmap value [split $text ,] { string trim $value }]
+}
+set model_file $views_dir/${design}_$view_corner.lib
+set handle [open $model_file]
 set lines [split [read $handle] "\n"]
 close $handle
+set late_lines {}
 set early_lines {}
 set pin ""
 set output 0
+set pin_cap ""
 set related ""
 set kind ""
 set table ""
+set index {}
 set moved 0
-set largest 0.0
-set shift_table {}
+set arcs {}
+set offsets {}
 foreach line $lines {
+  set early_line $line
   if { [regexp {^\s*library \((\S+)\) \{} $line -> name] } {
-    set line [string map [list "($name)" "(${name}_early)"] $line]
+    set early_line [string map [list "($name)" "(${name}_early)"] $line]
   } elseif { [regexp {^\s*pin\("([^"]+)"\) \{} $line -> pin] } {
     set output 0
+    set pin_cap ""
     set related ""
     set kind ""
   } elseif { [regexp {^\s*direction : output;} $line] } {
     set output 1
+  } elseif { [regexp {^\s*capacitance : ([-0-9.eE+]+);} $line -> pin_cap] } {
   } elseif { [regexp {^\s*related_pin : "([^"]+)";} $line -> related] } {
   } elseif { [regexp {^\s*timing_type : (\S+);} $line -> kind] } {
   } elseif { [regexp {^\s*(cell_rise|cell_fall)\(} $line -> table] } {
+    set index {}
   } elseif { [regexp {^\s*(rise_transition|fall_transition)\(} $line] } {
     set table ""
-  } elseif { $output && $table ne "" && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail] } {
+  } elseif { $output && $table ne "" && [regexp {^\s*index_1\("([^"]*)"\);$} $line -> index_text] } {
+    set index [number_list $index_text]
+  } elseif { $output && $table ne "" && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values_text tail] } {
     if { $kind ni {rising_edge combinational} } {
       error "views: output $pin has a $kind arc from $related"
     }
-    set rf [expr { $table eq "cell_rise" ? "rise" : "fall" }]
-    set key "$pin $related $rf"
-    if { ![dict exists $shift_table $key] } {
-      set late [port_arrival $related $pin $rf max]
-      set early [port_arrival $related $pin $rf min]
-      dict set shift_table $key [expr { $early - $late }]
+    if { $pin_cap eq "" || [llength $index] < 2 } {
+      error "views: the $table table of $pin from $related has no pin capacitance or load index"
     }
-    set shift [dict get $shift_table $key]
-    if { $shift > 0.0005 } {
+    set values [number_list $values_text]
+    set rf [expr { $table eq "cell_rise" ? "rise" : "fall" }]
+    set load [expr { $pin_cap + $output_load }]
+    set written [table_value $index $values $load]
+    set late [port_arrival $related $pin $rf max]
+    set early [port_arrival $related $pin $rf min]
+    if { $early > $late + 0.0005 } {
       error "views: the earliest arrival at $pin from $related ($rf) lies after the latest"
     }
-    set largest [expr { min($largest, $shift) }]
-    set line "$head[join [lmap value [split $values ,] { format %.5f [expr { [string trim $value] + $shift }] }] ,]$tail"
+    set line "$head[join [lmap value $values { format %.5f [expr { $value + $late - $written }] }] ,]$tail"
+    set early_line "$head[join [lmap value $values { format %.5f [expr { $value + $early - $written }] }] ,]$tail"
+    lappend offsets [expr { $late - $written }]
+    dict set arcs "$pin $related" 1
     incr moved
     set table ""
   }
-  lappend early_lines $line
+  lappend late_lines $line
+  lappend early_lines $early_line
 }
 if { $moved == 0 } {
-  error "views: no output arc moved in the early model"
+  error "views: no output table found in $model_file"
 }
-set handle [open $views_dir/${design}_${view_corner}_early.lib w]
-puts -nonewline $handle [join $early_lines "\n"]
-close $handle
-puts [format "views: early model with %d output tables of %d arcs moved, by up to %.1f ps" \
-  $moved [llength [lsort -unique [lmap key [dict keys $shift_table] { lrange $key 0 1 }]]] $largest]
+foreach { file_name text_lines } [list $model_file $late_lines \
+    $views_dir/${design}_${view_corner}_early.lib $early_lines] {
+  set handle [open $file_name w]
+  puts -nonewline $handle [join $text_lines "\n"]
+  close $handle
+}
+puts [format "views: %d output tables of %d arcs set to the arrivals at %s fF plus the pin; latest moved by %.1f to %.1f ps" \
+  $moved [dict size $arcs] $output_load [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 foreach view [list ${design}_$view_corner.lib ${design}_${view_corner}_early.lib ${design}_$view_corner.spef] {
   if { ![file exists $views_dir/$view] || [file size $views_dir/$view] == 0 } {

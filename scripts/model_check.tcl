@@ -50,8 +50,8 @@ set port_clocks {
 set listed {
   derate * {setup hold} -60 7
     "the model's setup and hold margins carry no OCV derate; every one of them agrees within 7 ps with the flat netlist timed without derates, the effect of the ideal input edge that the model is written with"
-  late_derate * late -20 5
-    "the model's latest clock-to-output holds about half of the 5% late derate"
+  late_derate * late -45 5
+    "the latest model's clock-to-output carries no OCV derate; every one agrees within 7 ps with the flat netlist timed without derates"
   early_derate * early 0 40
     "the early model's clock-to-output carries no OCV derate; every one agrees within 7 ps with the flat netlist timed without derates"
   reset_hold {rst_n reg_rst_n} hold missing missing
@@ -204,9 +204,9 @@ if { $side ne "" } {
 }
 
 # BOTH SIDES
-# The derate grows with the path and can hide a wrong arc, so every setup and hold of the model and
-# every earliest clock-to-output of the early model must also lie within 7 ps of a third session,
-# the flat netlist without derates.
+# The derate grows with the path and can hide a wrong arc, so every setup and hold and every latest
+# clock-to-output of the model, and every earliest clock-to-output of the early model, must also
+# lie within 7 ps of a third session, the flat netlist without derates.
 set derate_agreement 7.0
 file mkdir [file dirname $table_file]
 foreach side {flat ideal model} {
@@ -286,7 +286,7 @@ foreach port [lsort -dictionary [dict keys $flat]] {
     set b [dict get $modelled $port $quantity]
     set difference [expr { $b - $a }]
     set note ""
-    if { $quantity in {setup hold early} && (![dict exists $ideal $port $quantity]
+    if { $quantity in {setup hold late early} && (![dict exists $ideal $port $quantity]
          || abs($b - [dict get $ideal $port $quantity]) > $derate_agreement) } {
       set note "FAIL: [expr { [dict exists $ideal $port $quantity] ?
         [format {%.1f ps from the flat netlist without derates} [expr { $b - [dict get $ideal $port $quantity] }]] :

@@ -1786,35 +1786,48 @@ MACRO l2pf
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 0 128.628 203.31 ;
+     RECT  0 0 128.628 186.150 ;
+     RECT  0 186.150 111.468 203.310 ;
     LAYER LVTP ;
-     RECT  0 0 128.628 203.31 ;
+     RECT  0 0 128.628 186.150 ;
+     RECT  0 186.150 111.468 203.310 ;
     LAYER RVTN ;
-     RECT  0 0 128.628 203.31 ;
+     RECT  0 0 128.628 186.150 ;
+     RECT  0 186.150 111.468 203.310 ;
     LAYER RVTP ;
-     RECT  0 0 128.628 203.31 ;
+     RECT  0 0 128.628 186.150 ;
+     RECT  0 186.150 111.468 203.310 ;
     LAYER SLVTN ;
-     RECT  0 0 128.628 203.31 ;
+     RECT  0 0 128.628 186.150 ;
+     RECT  0 186.150 111.468 203.310 ;
     LAYER SLVTP ;
-     RECT  0 0 128.628 203.31 ;
+     RECT  0 0 128.628 186.150 ;
+     RECT  0 186.150 111.468 203.310 ;
     LAYER M1 ;
-     RECT  0 0 128.628 203.31 ;
+     RECT  0 0 128.628 186.150 ;
+     RECT  0 186.150 111.468 203.310 ;
     LAYER M2 ;
-     RECT  0 0 128.628 203.31 ;
+     RECT  0 0 128.628 186.150 ;
+     RECT  0 186.150 111.468 203.310 ;
     LAYER M3 ;
-     RECT  0 0 128.628 203.31 ;
+     RECT  0 0 128.628 186.150 ;
+     RECT  0 186.150 111.468 203.310 ;
     LAYER M4 ;
-     RECT  0 0 128.628 203.31 ;
+     RECT  0 0 128.628 186.150 ;
+     RECT  0 186.150 111.468 203.310 ;
     LAYER M5 ;
-     RECT  0 0 128.628 203.31 ;
+     RECT  0 0 128.628 203.310 ;
     LAYER M6 ;
-     RECT  0 0 128.628 203.31 ;
+     RECT  0 0 128.628 203.310 ;
     LAYER M7 ;
-     RECT  0 0 128.628 203.31 ;
+     RECT  0 0 128.628 203.310 ;
     LAYER M8 ;
-     RECT  0 0 128.628 203.31 ;
+     RECT  0 0 128.628 203.310 ;
     LAYER M9 ;
-     RECT  0 0 128.628 203.31 ;
+     RECT  0 0 128.628 203.310 ;
+    LAYER OVERLAP ;
+     RECT  0 0 128.628 186.150 ;
+     RECT  0 186.150 111.468 203.310 ;
   END
 END l2pf
 END LIBRARY
