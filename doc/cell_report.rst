@@ -2,7 +2,7 @@ Cell list and Vt report
 =======================
 
 This report is written by ``scripts/cell_document.py`` (``make cell-document``) from the build of the
-run recorded in runs/signoff-6.rst. It counts the instances of ``l2pf`` in the synthesized,
+run recorded in runs/signoff-7.rst. It counts the instances of ``l2pf`` in the synthesized,
 placed and final netlists and in the routed database, checks every cell against the
 restricted cell list, and lists what each stage after synthesis added. Fill, decap, tap and
 endcap cells are left out of every count, and the 20 register file macros too.

@@ -6,7 +6,7 @@ core's L2 partition. The block is one hard macro of 128.628 by 203.31 um with it
 request ports on the west edge, its register port on the north edge and its scan ports on the
 south edge. Port behaviour is in the interface notes (doc/interface.rst), and the floorplan and
 clocking in the plan (doc/plan.rst). Every figure below comes from the build of the run recorded
-in runs/signoff-6.rst unless it names another run.
+in runs/signoff-7.rst unless it names another run.
 
 Views
 -----
@@ -42,8 +42,8 @@ Which view to read in which mode:
   reads one model for both analyses must read the early model for hold. The models are written
   from the functional constraints only.
 - Functional mode at the top's sign-off: the flat netlist with the SPEF of each corner and the
-  block's ``l2pf_func.sdc`` loaded beside the top's constraints, because the models are
-  optimistic in the ways listed under Timing models.
+  block's ``l2pf_func.sdc`` loaded beside the top's constraints, because the models carry no
+  OCV derate of their own (Timing models).
 - Shift mode: the flat netlist and ``l2pf_shift.sdc`` alone. The models carry the scan ports
   with ``scan_en`` at 0, which is not the shift path.
 
@@ -61,24 +61,30 @@ low by the raw reset of their own domain (``tr_ready`` and ``pf_req_valid`` by `
 Timing models
 ~~~~~~~~~~~~~
 
-We compare each model with the flat netlist at SS and FF in ``make timing-model-check``
-(runs/views-1.rst, runs/closure-2.rst). A difference above 5 ps fails unless it has one of these
-causes, which the top must allow for:
+Each corner has two models, written in the same session from the same database: the latest
+model (``l2pf_SS.lib``) for max analysis and the early model (``l2pf_SS_early.lib``) for min
+analysis. They differ only in the tables of the output arcs. OpenROAD's model writer gives each
+output one arc, from the latest path, and its table, read back at the constraints' 5 fF, counts
+the output pin's own capacitance into the load a second time, up to 15 ps late at SS. The views
+stage therefore sets each output table of the latest model to the latest arrival and each of the
+early model to the earliest arrival, both timed without derates in that session at 5 fF; the
+output's driver gives the table's slope over the load (runs/views-2.rst).
 
-- Setup and hold at the inputs carry no OCV derate in the model. Against the flat netlist with
-  5% OCV the model reads setup up to 35 ps smaller and hold up to 19 ps smaller at SS (19 and 14
-  ps at FF), so the top sees margins that sign-off does not. The table above gives both. Timed
-  without derates, the flat netlist agrees with every setup and hold of the model within 7 ps,
-  and the check fails where it does not.
-- The model has one clock-to-output arc per output, the latest path, and writes no earliest one.
-  The earliest output change is therefore up to 54 ps later than flat at SS and 29 ps at FF,
-  and up to 142 ps and 71 ps at ``tr_ready`` and ``pf_req_valid``, whose earliest path starts at
-  another register. Hold at the receivers must be judged with the flat netlist, or with the
-  flat figures above.
-- The latest clock-to-output holds about half of the 5% late derate, up to 16 ps earlier than
-  flat at SS.
+We compare both models with the flat netlist at SS and FF in ``make timing-model-check``
+(runs/views-2.rst). Every setup, hold, latest and earliest arc must lie within 7 ps of the flat
+netlist timed without derates, and a difference above 5 ps from the flat netlist with 5% OCV
+fails unless it has one of these causes, which the top must allow for:
+
+- The models carry no OCV derate. Against the flat netlist with 5% OCV, setup and hold at the
+  inputs read up to 35 ps smaller at SS (19 ps at FF), the latest clock-to-output up to 28 ps
+  earlier (16 ps at FF) and the earliest up to 23 ps later (13 ps at FF). The top applies its
+  own derates to the models as to any cell; the table above gives both sides.
 - ``rst_n`` and ``reg_rst_n`` have no hold arc, because the constraints give the asynchronous
   reset pins none.
+
+Hold at the block's outputs can be timed from the early models alone. The earliest output change
+comes from another register than the latest at ``tr_ready`` and ``pf_req_valid`` (122 ps and 116
+ps earlier at SS), which the models of release 1.1 did not show.
 
 The models are written without a driving cell on any input, so the top's own driver is counted
 once. No port path in the comparison meets a register file macro, so the port figures do not
@@ -150,10 +156,10 @@ What the block leaves there
 
 What the block keeps there
   M5 to M9. The supply straps of M5, M6, M7 and M8 and five of the M9 pins (VSS at x 112.16,
-  118.16 and 124.16 um, VDD at 115.16 and 121.16 um) cross the box, and the floorplan check
-  counts their shapes there on the final database (``check_floorplan_final.log``). The router may
-  also take M5 to M7 signal wires across it. The abstract therefore obstructs M5 to M9 over the
-  whole outline, the box included.
+  118.16 and 124.16 um, VDD at 115.16 and 121.16 um) cross the box, and so do signal wires on M5
+  and M6. The floorplan check counts their shapes there on the final database: 6, 12, 4, 5 and 5
+  supply shapes on M5 to M9 and 3 signal shapes each on M5 and M6 (runs/signoff-7.rst). The
+  abstract therefore obstructs M5 to M9 over the whole outline, the box included.
 
 What the top may place there, and on which layers
   Standard cells and small hard blocks, such as the sensor and the monitor, on rows of its own,
@@ -231,7 +237,7 @@ IR drop
 
 The sign-off ``ir`` check gave the drops below at the power of the workload (168.7 mW at TT,
 154.1 mW of it the macros with 3 mW added to each). The first line comes from ``make ir-bumps``
-in the whole run of runs/signoff-6.rst, the others from the grid study of runs/grid-1.rst, which
+in the whole run of runs/signoff-7.rst, the others from the grid study of runs/grid-1.rst, which
 put this grid on the routed database of an earlier sign-off run (167.3 mW). The VDD bumps stood at
 (25 + 50 i, 25 + 50 j) um and the VSS bumps at (50 i, 50 j) um in block coordinates, and the
 second line swaps the two. With each M9 pin fed along its whole length the drop is 0.81%.

@@ -1,5 +1,5 @@
 .. Written by scripts/port_table.py (make integration-tables) from the hand-off views and the model
-   check of the build of the run recorded in runs/signoff-6.rst.
+   check of the build of the run recorded in runs/signoff-7.rst.
 
 Ports
 ~~~~~
@@ -65,27 +65,28 @@ Models against the flat netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Setup and hold at the inputs and the latest and earliest clock-to-output at the outputs, in
-ps, from the timing model in a one-instance wrapper and from the flat final netlist with its
-SPEF and 5% OCV (``make timing-model-check``). Every input is driven by a BUFx4 and every
-output loaded with 5 fF on both sides. A range covers the bits of a bus.
+ps, from the timing models in a one-instance wrapper (the latest model for max analysis, the
+early model for min analysis) and from the flat final netlist with its SPEF and 5% OCV
+(``make timing-model-check``). Every input is driven by a BUFx4 and every output loaded
+with 5 fF on both sides. A range covers the bits of a bus.
 
 =====================  ===============  ===============  ===============  ==============  ==============
 ports                  figure           model SS         flat SS          model FF        flat FF
 =====================  ===============  ===============  ===============  ==============  ==============
 ``pf_credit``          setup            68.0             94.3             17.3            30.9
 ``pf_credit``          hold             126.9            145.9            84.3            97.7
-``pf_req_addr[45:0]``  latest output    389.6 to 431.8   395.2 to 438.5   221.1 to 248.3  225.8 to 254.1
-``pf_req_addr[45:0]``  earliest output  383.0 to 423.8   339.4 to 376.2   220.8 to 248.0  197.4 to 221.6
-``pf_req_hint[1:0]``   latest output    412.4            418.8            242.0           247.6
-``pf_req_hint[1:0]``   earliest output  406.3            360.7            241.7           215.8
-``pf_req_valid``       latest output    536.1            549.5            307.6           317.6
-``pf_req_valid``       earliest output  524.7            387.3            305.8           236.8
-``reg_ack``            latest output    245.7            243.3            131.2           130.8
-``reg_ack``            earliest output  228.3            182.8            125.0           100.3
+``pf_req_addr[45:0]``  latest output    376.3 to 417.6   395.2 to 438.5   215.1 to 242.0  225.8 to 254.1
+``pf_req_addr[45:0]``  earliest output  357.3 to 396.0   339.4 to 376.2   207.8 to 233.2  197.4 to 221.6
+``pf_req_hint[1:0]``   latest output    398.8            418.8            235.8           247.6
+``pf_req_hint[1:0]``   earliest output  379.7            360.7            227.2           215.8
+``pf_req_valid``       latest output    523.4            549.5            302.4           317.6
+``pf_req_valid``       earliest output  407.7            387.3            249.3           236.8
+``reg_ack``            latest output    231.7            243.3            124.6           130.8
+``reg_ack``            earliest output  192.4            182.8            105.6           100.3
 ``reg_addr[11:0]``     setup            31.9 to 57.0     42.7 to 69.3     9.5 to 20.3     14.9 to 26.5
 ``reg_addr[11:0]``     hold             -27.6 to -3.3    -23.7 to -0.7    -2.5 to 8.4     -0.1 to 10.2
-``reg_rdata[31:0]``    latest output    196.7 to 233.4   192.9 to 230.0   106.7 to 123.8  105.8 to 123.2
-``reg_rdata[31:0]``    earliest output  189.5 to 224.3   162.4 to 192.7   105.8 to 123.3  91.5 to 106.6
+``reg_rdata[31:0]``    latest output    183.7 to 219.0   192.9 to 230.0   100.7 to 117.3  105.8 to 123.2
+``reg_rdata[31:0]``    earliest output  171.0 to 202.9   162.4 to 192.7   96.3 to 112.2   91.5 to 106.6
 ``reg_req``            setup            252.2            273.7            127.0           138.0
 ``reg_req``            hold             -38.3            -33.9            -16.1           -13.2
 ``reg_rst_n``          setup            -12.9            -5.6             -11.1           -7.2
@@ -100,14 +101,14 @@ ports                  figure           model SS         flat SS          model 
 ``scan_in[14:0]``      hold             120.6 to 176.7   137.3 to 190.1   74.2 to 107.2   85.8 to 115.6
 ``scan_in[15]``        setup            1326.7           1343.0           1272.0          1281.7
 ``scan_in[15]``        hold             -121.4           -112.3           -80.8           -74.4
-``scan_out[14:0]``     latest output    387.8 to 501.0   393.3 to 511.0   218.6 to 279.9  222.7 to 287.1
-``scan_out[14:0]``     earliest output  386.9 to 492.0   338.3 to 437.8   218.5 to 277.8  193.0 to 248.6
-``scan_out[15]``       latest output    1415.4           1420.7           1270.8          1274.8
-``scan_out[15]``       earliest output  357.4            315.7            209.3           186.8
+``scan_out[14:0]``     latest output    374.6 to 486.7   393.3 to 511.0   212.1 to 273.4  222.7 to 287.1
+``scan_out[14:0]``     earliest output  356.1 to 460.9   338.3 to 437.8   203.2 to 261.7  193.0 to 248.6
+``scan_out[15]``       latest output    1403.3           1420.7           1264.4          1274.8
+``scan_out[15]``       earliest output  332.3            315.7            196.6           186.8
 ``tr_addr[45:0]``      setup            -117.8 to -22.4  -95.8 to 6.8     -75.8 to -47.3  -63.3 to -31.4
 ``tr_addr[45:0]``      hold             86.9 to 155.4    106.0 to 169.3   82.3 to 100.3   93.6 to 109.1
-``tr_ready``           latest output    577.9            593.3            321.5           331.9
-``tr_ready``           earliest output  562.6            420.3            317.2           246.1
+``tr_ready``           latest output    565.0            593.3            316.1           331.9
+``tr_ready``           earliest output  442.5            420.3            259.1           246.1
 ``tr_type``            setup            -30.8            -2.3             -53.4           -37.8
 ``tr_type``            hold             100.4            118.3            88.4            99.4
 ``tr_valid``           setup            131.1            166.5            45.6            64.4

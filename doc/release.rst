@@ -8,6 +8,53 @@ with local changes, rebuilds every stage and prints the wall-clock time of each,
 ``signoff run signoff/l2pf.toml --release`` and every check of the project's own with the
 bad-input cases of the hand-off checks, and fails at the end if any of them failed.
 
+Release 1.2
+-----------
+
+Release 1.2 keeps the RTL and the stages of release 1.1 and changes what chip integration
+receives, the global placement's handling of the keep-out and CI:
+
+- The abstract leaves the northeast keep-out open on M1 to M4 and the implant layers, keeps M5 to
+  M9 obstructed over the whole outline, where the block's supply straps and some M5 and M6
+  signal wires cross the keep-out, and gives the L-shaped footprint as OVERLAP shapes. The top
+  reads the kit's technology LEF with its OVERLAP layer restored to see that footprint
+  (integration notes, Keep-out). The LEF check fails an abstract that obstructs M1 to M4 in the
+  keep-out or leaves part of the block's own area open; ``make abstract-top-check`` places the
+  abstract in a small top and checks probes in and around the keep-out (runs/views-2.rst).
+- Each corner has a latest model for max analysis and an early model for min analysis
+  (``l2pf_SS_early.lib`` and so on). Every output arc of both is set to the flat netlist's latest
+  or earliest arrival at the constraints' load; the latest arcs of release 1.1 read up to 15 ps
+  late at SS, and the earliest output change, given only by the latest arc, up to 142 ps late.
+  ``make timing-model-check`` holds every setup, hold, latest and earliest arc within 7 ps of the
+  flat netlist without derates (runs/views-2.rst).
+- The keep-out has had a hard placement blockage since the first floorplan; the density-driven
+  global placer left three cells over it. Global placement now moves such cells to the
+  blockage's edge, and CI checks the global placement again (runs/keepout-1.rst).
+- ``make test`` runs the bench and the flow side by side, and the global placement's checks
+  beside the detailed placement.
+
+The stages repeat those of release 1.1, so the block's figures are unchanged. The record is the
+whole run of runs/signoff-7.rst on commit 77f70e9::
+
+    SIGNOFF PASS l2pf: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Release 1.2's own release run, ``make release NUM_THREADS=8`` from an empty build folder in a
+clean clone of its commit, is not yet recorded.
+
+Known limits of 1.2:
+
+- The link update in T is the longest path, +8.1 ps at SS (runs/signoff-7.rst).
+- The clock-pin slew of the split and upsized leaves rests on their routing (runs/closure-2.rst).
+- The timing models carry no OCV of their own, and their output tables are set at 5 fF; their
+  slope over other loads was not compared with the flat netlist (runs/views-2.rst).
+- The register file has only a typical view, derated 10%. Every figure on a path through a
+  macro, and the models' clock latency, are estimates.
+- A top that reads the kit's technology LEF as it is sees the block's rectangle, not the
+  L-shaped footprint, and its global placer was not tried with the footprint.
+- The static IR drop assumes the bump feed of the integration notes (Power) and the macro power
+  of the Liberty view plus 3 mW, so it is an estimate.
+- The open items of the README (State) apply.
+
 Release 1.1
 -----------
 
@@ -45,8 +92,9 @@ Known limits of 1.1:
 
 - The link update in T is the longest path, +8.1 ps at SS (runs/signoff-6.rst).
 - The clock-pin slew of the split and upsized leaves rests on their routing (runs/closure-2.rst).
-- The keep-out has no placement blockage; the global placement leaves 3 cells over it, which
-  detailed placement moves out (runs/closure-2.rst).
+- The global placement leaves 3 cells over the keep-out, which detailed placement moves out
+  (runs/closure-2.rst). This item first said that the keep-out had no placement blockage; it has
+  one, and release 1.2 gives the cause (runs/keepout-1.rst).
 - The timing models are optimistic at the ports: setup and hold carry no OCV derate, and each
   output has only its latest clock-to-output arc. Without derates they agree with the flat
   netlist within 7 ps (runs/views-1.rst, runs/closure-2.rst). The top signs off its boundary

@@ -163,13 +163,16 @@ A dry run of ``.ci/run`` on f79e4db failed in the floorplan check of the global 
     FAIL: instance _61782_ (OA211x2_ASAP7_75t_L) in the keep-out
     check_floorplan: 3 failures in .../3_2_scan.odb
 
-The same three cells lie there in the global placement of trial-d and trial-f. The keep-out has
-its rows cut and M1 to M4 blocked, but no placement blockage, and the global placer does not
-follow rows. Detailed placement moves the cells out: the check passes on ``3_place.odb`` and
-on the final database of trial-f. Release 1.0's global placement had no cell there. A hard
-placement blockage over the keep-out in the floorplan would keep the global placer out too, but
-it changes every stage, so it was not made on the signed-off build. ``make test`` now runs the
-check on the detailed placement (``make check-floorplan``), which adds the place stage to CI.
+The same three cells lie there in the global placement of trial-d and trial-f. Detailed
+placement moves the cells out: the check passes on ``3_place.odb`` and on the final database of
+trial-f. Release 1.0's global placement had no cell there. ``make test`` now runs the check on
+the detailed placement (``make check-floorplan``), which adds the place stage to CI.
+
+Correction (release 1.2, ``keepout-1.rst``): this record first said that the keep-out had no
+placement blockage and that one would keep the global placer out. The floorplan does create a
+hard one, and the global placer reads it; it keeps cells out of blocked bins only through its
+density penalty and stops at 10% overflow, which left these three cells. Global placement now
+moves such cells to the blockage's edge, and CI checks the global placement again.
 
 Not done
 --------
@@ -181,6 +184,6 @@ Not done
   routed database was not studied.
 - trial-f took trial-d's stages up to placement. The release run of ``release-2.rst`` built the
   same inputs in one clone and repeated its figures.
-- The keep-out has no placement blockage (above).
+- The cells left over the keep-out by the global placer (above; fixed in release 1.2).
 - Mutants 14 and 16 were not worked on; the one-slot proofs of 95 and 103 are in
   ``mutants-5.rst``.

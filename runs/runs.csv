@@ -43,3 +43,6 @@ trial-g,2026-12-21,ec3a95f (leaves over 50 ps split),make views,+8.79 (-21.63 be
 trial-f,2026-12-21,ec3a95f (flow of 3d07dc8: leaves over 60 ps split),make views,+8.08 before the ECO; no swap,0,+4.5 (FF),0,0,56490,7685.6 (cells),50.5,3 leaves split and 14 upsized; stages up to placement from trial-d; the build of signoff-6; records runs/closure-2.rst
 signoff-6,2026-12-21,ec3a95f (flow 3d07dc8; views 87b5068),make signoff,+8.1 (no ECO swap),0,+4.5 (FF),0,0,56490,7685.6 (cells),50.5,SIGNOFF PASS 29 passed; every own check passed; port skew 17.0 ps; clock slew 52.8 ps; ir-bumps 1.52% and 1.47%; gating setup 106.1 ps; 296 scan-hop buffers; records runs/signoff-6.rst
 release-2,2026-12-21,ec3a95f (release commit 349bdac),make release,+8.1 (no ECO swap),0,+4.5 (FF),0,0,56490,7685.6 (cells),50.5,every stage built in one clean clone from an empty build folder at eight threads; SIGNOFF PASS with --release 30 passed (record 19 of 19); every own check and the bad-input cases passed; views equal to the committed ones; records runs/release-2.rst
+keepout-gp,2026-12-21,ec3a95f (flow of 2675a75),global placement,,,,,,,,,the global placement of release 1.1's flow left place9450 1.2 um inside the keep-out and two cells 0.09 um over its edge although its hard blockage was read; records runs/keepout-1.rst
+build-1.2,2026-12-21,ec3a95f (flow of 21d08df; views of 77f70e9),make views,+8.08 before the ECO; no swap,0,+4.5 (FF),0,0,56490,7685.6 (cells),50.5,every stage from an empty build folder at eight threads; 3 cells moved out of the keep-out after global placement; stages equal to release 1.1's from the tree on; records runs/views-2.rst
+signoff-7,2026-12-21,ec3a95f (flow and views of 77f70e9),make signoff,+8.1 (no ECO swap),0,+4.5 (FF),0,0,56490,7685.6 (cells),50.5,SIGNOFF PASS 29 passed; every own check passed; record equal to release 1.1's; abstract open over the keep-out; early timing models; records runs/signoff-7.rst

@@ -267,9 +267,10 @@ def main():
         "~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~",
         "",
         "Setup and hold at the inputs and the latest and earliest clock-to-output at the outputs, in",
-        "ps, from the timing model in a one-instance wrapper and from the flat final netlist with its",
-        "SPEF and 5% OCV (``make timing-model-check``). Every input is driven by a BUFx4 and every",
-        "output loaded with 5 fF on both sides. A range covers the bits of a bus.",
+        "ps, from the timing models in a one-instance wrapper (the latest model for max analysis, the",
+        "early model for min analysis) and from the flat final netlist with its SPEF and 5% OCV",
+        "(``make timing-model-check``). Every input is driven by a BUFx4 and every output loaded",
+        "with 5 fF on both sides. A range covers the bits of a bus.",
         "",
     ]
     lines += table(["ports", "figure", "model SS", "flat SS", "model FF", "flat FF"], model_rows)

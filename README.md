@@ -17,53 +17,53 @@ of the same run and `doc/l2pf_placed.png` its detailed placement.
 
 ## Targets and measured results
 
-Figures come from one `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` on commit 87b5068,
-whose flow inputs are those of commit 3d07dc8 (the RTL of ec3a95f): SIGNOFF PASS, 29 checks
-passed, and every one of the project's own checks passed (`runs/signoff-6.rst`; the RTL change
-and the builds that led to it in `runs/closure-2.rst`). Timing is from sign-off's own extraction
-at SS (0.63 V, 100 C), TT and FF, with 5% OCV, 10% on the macros (typical view only, so macro
-figures are estimates) and the 35 ps setup uncertainty. The release run of commit 349bdac
-(release 1.1) rebuilt the same database and repeated these figures (`runs/release-2.rst`).
-Release 1.0 (commit 26639bc) is the earlier build of `runs/signoff-5.rst` and
-`runs/release-1.rst`.
+Figures come from one `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` on commit 77f70e9
+(release 1.2's flow and views): SIGNOFF PASS, 29 checks passed, and every one of the project's
+own checks passed (`runs/signoff-7.rst`). Its stages repeat those of release 1.1 to the last
+digit; release 1.2 changes the hand-off views, the global placement's handling of the keep-out
+and the checks (`runs/views-2.rst`, `runs/keepout-1.rst`). Timing is from sign-off's own
+extraction at SS (0.63 V, 100 C), TT and FF, with 5% OCV, 10% on the macros (typical view only,
+so macro figures are estimates) and the 35 ps setup uncertainty. Release 1.1 (commit 349bdac,
+`runs/signoff-6.rst`, `runs/release-2.rst`) and release 1.0 (commit 26639bc,
+`runs/signoff-5.rst`, `runs/release-1.rst`) are the earlier releases.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk` | 850 MHz (1.176 ns) at SS | setup +8.1 ps at SS with no ECO swap; +240.7 TT, +320.3 FF; hold +27.7 ps SS, +18.7 ps TT, +4.5 ps FF | `runs/signoff-6.rst` |
-| shift mode | 100 MHz on both clocks | setup +467.1 ps at SS; hold as in func | `runs/signoff-6.rst` |
-| port budgets and skew | port registers within 5% of the period of the mean | 17.0 ps at SS (limit 58.8), 0 of 277 port registers over | `runs/signoff-6.rst` |
-| clock and data slew | 60 ps at clock pins (TT), 320 ps at data pins | 52.8 ps at clock pins; 287.3 ps at data pins (SS) | `runs/signoff-6.rst` |
-| clock-gate enables | (own measurement: gating setup of 5% of the period) | worst 106.1 ps at SS (slot 5), no check under 58.8 ps | `runs/signoff-6.rst` |
-| training throughput | 1000 events per 1000 cycles | 1000 | bench `workload`, `runs/signoff-6.rst` |
-| training to request | at most 9 cycles | 8 | bench `latency`, `runs/signoff-6.rst` |
-| cells | about 47,000 (ceiling 94,000) | 53,352 synthesized; 56,490 placed instances without fill and taps | `doc/cell_report.rst`, `runs/signoff-6.rst` |
+| clock `clk` | 850 MHz (1.176 ns) at SS | setup +8.1 ps at SS with no ECO swap; +240.7 TT, +320.3 FF; hold +27.7 ps SS, +18.7 ps TT, +4.5 ps FF | `runs/signoff-7.rst` |
+| shift mode | 100 MHz on both clocks | setup +467.1 ps at SS; hold as in func | `runs/signoff-7.rst` |
+| port budgets and skew | port registers within 5% of the period of the mean | 17.0 ps at SS (limit 58.8), 0 of 277 port registers over | `runs/signoff-7.rst` |
+| clock and data slew | 60 ps at clock pins (TT), 320 ps at data pins | 52.8 ps at clock pins; 287.3 ps at data pins (SS) | `runs/signoff-7.rst` |
+| clock-gate enables | (own measurement: gating setup of 5% of the period) | worst 106.1 ps at SS (slot 5), no check under 58.8 ps | `runs/signoff-7.rst` |
+| training throughput | 1000 events per 1000 cycles | 1000 | bench `workload`, `runs/signoff-7.rst` |
+| training to request | at most 9 cycles | 8 | bench `latency`, `runs/signoff-7.rst` |
+| cells | about 47,000 (ceiling 94,000) | 53,352 synthesized; 56,490 placed instances without fill and taps | `doc/cell_report.rst`, `runs/signoff-7.rst` |
 | scan-hop hold buffers | (own measurement) | 296 at the tree, against 2,902 with the chains stitched before it | `runs/scan-restitch-1.rst`, `runs/closure-2.rst` |
 | issue slots | 16 to 24, planned 20 | 18 | `runs/synthesis.rst` |
 | excluded cells | 0 | 0 in the synthesized, placed and final netlists and the routed database | `doc/cell_report.rst` |
 | SLVT share | at most 28% of instances | 12.3% synthesized, 8.8% routed (no ECO swap) | `doc/cell_report.rst` |
-| outline | near 1.6:1 at 52%; die at most 26,200 um2 | 124.3 x 199.0 um core, 1.60:1, die 26,151 um2, 50.5% routed | `runs/signoff-6.rst` |
-| northeast keep-out | 15 x 15 um, no cells, no M1 to M4 | floorplan check passes on the routed database and the abstract | `runs/signoff-6.rst` |
-| signal layers | M1 to M7, power M8 and M9 | routed on M2 to M7 (M1 pins), 0 violations, 415,736 um of wire | `runs/signoff-6.rst` |
-| static IR drop | 2.5% per rail at 3 mW per macro | VDD 1.52%, VSS 1.47% with 16 um bumps 50 um apart per rail (`make ir-bumps`); 0.81% with each M9 pin fed along its length | `runs/grid-1.rst`, `runs/signoff-6.rst` |
-| power | (own measurement) | 168.7 mW at TT on the workload, 154.1 mW of it the macros | `runs/signoff-6.rst` |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `runs/mutants-5.rst`, `runs/signoff-6.rst` |
-| coverage | 90% lines and branches | 99.4% lines, 99.3% branches | `runs/signoff-6.rst` |
+| outline | near 1.6:1 at 52%; die at most 26,200 um2 | 124.3 x 199.0 um core, 1.60:1, die 26,151 um2, 50.5% routed | `runs/signoff-7.rst` |
+| northeast keep-out | 15 x 15 um, no cells, no M1 to M4 | floorplan check passes on the global placement (3 cells moved out), the detailed placement and the routed database; the abstract leaves it open on M1 to M4 | `runs/keepout-1.rst`, `runs/views-2.rst`, `runs/signoff-7.rst` |
+| hand-off timing models | (own measurement) | latest and early model at SS, TT and FF; every setup, hold, latest and earliest arc within 7 ps of the flat netlist without derates at SS and FF | `runs/views-2.rst`, `runs/signoff-7.rst` |
+| signal layers | M1 to M7, power M8 and M9 | routed on M2 to M7 (M1 pins), 0 violations, 415,736 um of wire | `runs/signoff-7.rst` |
+| static IR drop | 2.5% per rail at 3 mW per macro | VDD 1.52%, VSS 1.47% with 16 um bumps 50 um apart per rail (`make ir-bumps`); 0.81% with each M9 pin fed along its length | `runs/grid-1.rst`, `runs/signoff-7.rst` |
+| power | (own measurement) | 168.7 mW at TT on the workload, 154.1 mW of it the macros | `runs/signoff-7.rst` |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `runs/mutants-5.rst`, `runs/signoff-7.rst` |
+| coverage | 90% lines and branches | 99.4% lines, 99.3% branches | `runs/signoff-7.rst` |
 
 ## State
 
-The block is signed off. Release 1.1 is commit 349bdac (tag `v1.1` where tags reach the
-repository): setup at SS is met on the routed database without the ECO, and every clock-gate
-enable has more than 5% of the period. Its release run built every stage from an empty build
-folder in one clean clone at eight threads, and `signoff run signoff/l2pf.toml --release` ended
-SIGNOFF PASS with 30 checks passed, nothing pending and its figures equal to those of
-`runs/signoff-6.rst`; every own check and the bad-input cases of the hand-off checks passed
-(`runs/release-2.rst`, `doc/release.rst`). Later commits change only documents and run
-records. Release 1.0 (commit 26639bc, `runs/release-1.rst`) is the build before the link sets
-were read in S.
+The block is signed off. Release 1.2 is cut on the commit that adds `runs/signoff-7.rst` (tag
+`v1.2` where tags reach the repository); its release run from an empty build folder in a clean
+clone is the next step and is not yet recorded. Release 1.2 opens the northeast keep-out to the
+top in the abstract, adds an early timing model for min analysis at each corner, sets every
+output arc of both models to the flat netlist's arrivals, moves the cells that the global placer
+leaves over the keep-out out of it, and runs CI in two branches side by side
+(`doc/release.rst`). Release 1.1 is commit 349bdac (`runs/release-2.rst`) and release 1.0
+commit 26639bc (`runs/release-1.rst`).
 
 Closed:
 - specification (`doc/plan.rst`, `doc/interface.rst`), integration notes, design review table
-  with the findings after the first sign-off (DR-19 to DR-27)
+  with the findings after the first sign-off (DR-19 to DR-31)
 - RTL with all 20 macros and 18 slots, reference model, replay cases, self-checking bench with
   12 runs in sign-off and a long counters run outside it; coverage and mutants in CI
 - setup at SS without the ECO: S reads the link sets of its event into registers with the write
@@ -81,23 +81,34 @@ Closed:
 - clock leaves estimated over 60 ps are split in two and those from 45 to 60 ps get a stronger
   buffer; a fanout limit in the route session splits the nets of about 100 loads whose routed
   wire broke the slew limit (`runs/closure-1.rst`, `runs/closure-2.rst`)
-- hand-off views: LEF abstract and timing models at SS, TT and FF committed in `views/` and
-  held equal to the built ones by sign-off's `rebuilt` check; flat netlist, SPEF per corner,
-  SDC by mode and GDS built by `make views`; the models checked against the flat netlist with
-  and without derates (`make timing-model-check`, `runs/views-1.rst`, `runs/closure-2.rst`)
+- the keep-out: a hard placement blockage, cut rows and M1 to M4 routing blockages; global
+  placement moves the cells that the density-driven placer leaves over it (3 on this build), and
+  the floorplan check passes on the global and the detailed placement in CI
+  (`runs/keepout-1.rst`)
+- hand-off abstract: the keep-out open on M1 to M4 and the implant layers, M5 to M9 closed over
+  the outline, the L-shaped footprint as OVERLAP shapes; the LEF check fails an abstract that
+  obstructs the keep-out or opens the block's own area, and `make abstract-top-check` places
+  probes around the abstract in a top (`runs/views-2.rst`)
+- hand-off timing models: a latest model for max and an early model for min analysis at SS, TT
+  and FF, each output arc set to the flat netlist's arrival; every arc within 7 ps of the flat
+  netlist without derates (`make timing-model-check`, `runs/views-2.rst`)
 - cell-list script in the plan (Cell list) and the cell and Vt report (`doc/cell_report.rst`)
 - clock-gate report at SS and FF (`make clock-gate-report`, `runs/clock-gates-1.rst`)
 - `make release`: the whole flow, the sign-off run with the release bars and every own check;
-  release 1.0 cut on commit 26639bc (`runs/release-1.rst`) and release 1.1 on commit 349bdac
+  release 1.0 on commit 26639bc (`runs/release-1.rst`) and release 1.1 on commit 349bdac
   (`runs/release-2.rst`)
+- CI in two branches side by side: 1,361 s in a dry run beside a routing run at eight threads,
+  against 27 minutes on 349bdac, also beside a flow run (`runs/views-2.rst`)
 
 Open:
+- release 1.2's own release run (`make release NUM_THREADS=8` from an empty build folder in a
+  clean clone of its commit) is not yet recorded
 - the clock-pin slew of the split and upsized leaves rests on their routing: 52.8 ps here, while
   splits from 50 ps instead of 60 ps cost 30 ps of routed setup on another build (trial-g,
   `runs/closure-2.rst`)
 - the link update in T is still the longest path (+8.1 ps at SS): the state forwarded from U
   (`u_n0`) through the pattern sums and the training to the trained direction, which picks
-  the link writes (`runs/signoff-6.rst`)
+  the link writes (`runs/signoff-7.rst`)
 - `crossings` takes the raw `rst_n` gating of the training and request handshakes on its written
   reason only
 - mutants 14, 16, 95 and 103 survive the sign-off check: 14 cannot reach an output because the
@@ -106,11 +117,12 @@ Open:
   run (`runs/mutants-5.rst`)
 - the pin-to-pin path from `reg_rst_n` to `reg_ack` has no bound, with the reason in the
   constraints (RESETS)
-- the keep-out has cut rows and routing blockages but no placement blockage, so the global
-  placement of the current build left 3 cells over it, which detailed placement moved out; the
-  floorplan check in CI therefore judges the detailed placement (`runs/closure-2.rst`)
-- the abstract obstructs every layer over the whole outline, the keep-out included
-- the timing models carry no OCV and only the latest clock-to-output (`runs/views-1.rst`)
+- the timing models carry no OCV of their own, and their output tables are set at 5 fF; their
+  slope over other loads was not compared with the flat netlist (`runs/views-2.rst`)
+- the top's global placer was not tried with the abstract's OVERLAP footprint; the kit's
+  technology LEF needs its OVERLAP layer restored for a top to read it (integration notes,
+  Keep-out)
+- the 900 MHz grade (limits in `signoff/l2pf-900.limits.toml`) is not started
 
 ## Layout of the repository
 
@@ -123,28 +135,29 @@ Open:
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the constraints by mode |
 | `scripts/` | restricted cell list, cell and Vt report, floorplan, clock and scan checks, pictures, GDS streaming |
 | `signoff/` | sign-off configuration, the specification's locked limits, the bump and row feeds of the IR checks, and the pending list |
-| `views/` | hand-off abstract and timing models at SS, TT and FF, written by `flow/views.tcl` |
+| `views/` | hand-off abstract and latest and early timing models at SS, TT and FF, written by `flow/views.tcl` |
 | `doc/` | plan, interface, integration notes, verification, design review, pictures |
 | `runs/` | table of runs, a record of each run that decided something, and the sign-off figures |
 
 ## Commands
 
-The test command is `make test`, which CI runs through `.ci/run`. It checks the replay cases
-against the model, runs `signoff run signoff/l2pf.toml --only lock,design,bench,coverage,mutants`,
-runs the four-state reset simulation, runs the flow from the restricted libraries through
-global placement and scan stitching at full size, runs `signoff run --early` on that database
-and the scan shift simulation on its chains, then places it in detail and runs the floorplan
-and scan check on the detailed placement. Each of the project's own checks also runs on a bad
-input, where it must fail.
+The test command is `make test`, which CI runs through `.ci/run`. It runs two branches side by
+side. One checks the replay cases against the model, runs `signoff run signoff/l2pf.toml --only
+lock,design,bench,coverage,mutants` at six jobs and the four-state reset simulation. The other
+runs the flow from the restricted libraries through global placement and scan stitching at full
+size, then places it in detail while it runs `signoff run --early`, the floorplan and scan check
+and the scan shift simulation on the global placement, and ends with the floorplan and scan
+check on the detailed placement. Each of the project's own checks also runs on a bad input,
+where it must fail.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS and the views, then runs
 the whole `signoff run signoff/l2pf.toml` and the project's own checks on the routed data
 (static IR drop at bumps, cell and Vt report on the synthesized, placed and final netlists and
-the routed database, floorplan and abstract check, clock skew and insertion report and
-clock-gate report at SS and FF, scan shift simulation of the final netlist, reset simulation,
-timing-model check). It runs them all and fails at the end if one failed. At eight threads on
+the routed database, floorplan and abstract check, the abstract in a top placement, clock skew
+and insertion report and clock-gate report at SS and FF, scan shift simulation of the final
+netlist, reset simulation, timing-model check). It runs them all and fails at the end if one failed. At eight threads on
 a shared machine the stages took about 80 minutes and the sign-off run with the own checks 35
-minutes (`runs/signoff-5.rst`, `runs/release-1.rst`, `runs/signoff-6.rst`). `make release` does the same from a clean
+minutes (`runs/signoff-5.rst`, `runs/release-1.rst`, `runs/signoff-6.rst`, `runs/signoff-7.rst`). `make release` does the same from a clean
 checkout with the release bars and fails on any local change.
 
 | target | does |
@@ -159,13 +172,14 @@ checkout with the release bars and fails on any local change.
 | `make route` | global route, two rounds of repair, detailed route, extraction and reports |
 | `make eco` | Vt swaps on the routed database against the last setup misses; no wire changes |
 | `make finish` | fillers, final database, DEF, netlist and GDS |
-| `make views` | LEF, Liberty and SPEF per corner, netlist and SDC under `build/l2pf/views` |
+| `make views` | LEF, latest and early Liberty and SPEF per corner, netlist and SDC under `build/l2pf/views` |
 | `make signoff` | all of the above, the whole sign-off run and the own checks |
 | `make release` | `make signoff` from a clean checkout with `--release`, timed by stage |
 | `make handoff` | copies the abstract and the timing models into `views/` |
 | `make ir-bumps` | power and IR drop with 16 um bumps 50 um apart per rail; fails above 2.5% |
 | `make power-feeds` | writes the bump and row feeds from the abstract's M9 pins |
-| `make timing-model-check` | the timing models against the flat netlist at SS and FF |
+| `make timing-model-check` | the latest and early timing models against the flat netlist at SS and FF |
+| `make abstract-top-check` | the abstract in a small top: probes in the keep-out pass, probes in the block are refused |
 | `make clock-gate-report` | gating slack and clock arrival of every clock gate at SS and FF |
 | `make cell-document`, `make integration-tables` | `doc/cell_report.rst` and the port tables of the integration notes |
 | `make bench-counters` | the bench's counters run (2^24 requests, about 150 s), outside sign-off |
