@@ -122,7 +122,9 @@ Open:
 - the top's global placer was not tried with the abstract's OVERLAP footprint; the kit's
   technology LEF needs its OVERLAP layer restored for a top to read it (integration notes,
   Keep-out)
-- the 900 MHz grade (limits in `signoff/l2pf-900.limits.toml`) is not started
+- the 900 MHz grade (limits in `signoff/l2pf-900.limits.toml`): only its distance is measured,
+  -58.2 ps of setup at SS after detailed placement with 2,587 endpoints under 0, most of them the
+  link update from the state forwarded from U (`runs/grade900-1.rst`)
 
 ## Layout of the repository
 
