@@ -137,8 +137,8 @@ picture: place
 # CI runs two branches side by side: the bench, model and reset checks, which read no build stage,
 # with BENCH_THREADS jobs, and the flow with NUM_THREADS threads. In the flow branch the bad-input
 # case of the cell report, which reads the restricted libraries, and the checks of the global
-# placement and its scan chains run beside the detailed placement, and the floorplan and scan
-# check judges both placements.
+# placement and its scan chains run three at a time beside the detailed placement, and the
+# floorplan and scan check judges both placements.
 BENCH_THREADS ?= 6
 TEST_BENCH := model-check bench-signoff reset-sim reset-sim-case
 TEST_SCAN := check-cell-report early-global check-floorplan-global check-floorplan-cases scan-sim scan-sim-case
@@ -159,7 +159,7 @@ test-flow:
 	$(MAKE) --no-print-directory -j1 check-floorplan
 
 test-scan:
-	$(MAKE) --no-print-directory -j1 $(TEST_SCAN)
+	$(MAKE) --no-print-directory -j3 --output-sync=target $(TEST_SCAN)
 
 FORCE:
 
