@@ -332,4 +332,5 @@ before hand-off. Each led to a change of the design with a run or check of its o
      - ``make test`` runs the bench branch and the flow branch side by side, and the checks of the
        global placement beside the detailed placement.
      - dry runs of ``.ci/run`` (runs/views-2.rst)
-     - 1,361 s beside a routing run at eight threads
+     - 1,515 s alone on the machine, set by global placement and placement; near 20 minutes not
+       reached

@@ -31,15 +31,21 @@ receives, the global placement's handling of the keep-out and CI:
   global placer left three cells over it. Global placement now moves such cells to the
   blockage's edge, and CI checks the global placement again (runs/keepout-1.rst).
 - ``make test`` runs the bench and the flow side by side, and the global placement's checks
-  beside the detailed placement.
+  three at a time beside the detailed placement (from 1c11629; 1,515 s alone on the machine,
+  runs/views-2.rst).
 
 The stages repeat those of release 1.1, so the block's figures are unchanged. The record is the
 whole run of runs/signoff-7.rst on commit 77f70e9::
 
     SIGNOFF PASS l2pf: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-Release 1.2's own release run, ``make release NUM_THREADS=8`` from an empty build folder in a
-clean clone of its commit, is not yet recorded.
+Release 1.2 is commit c0108f7. Its own release run, ``make release NUM_THREADS=8`` from an empty
+build folder in a clean clone of that commit, is not yet recorded. One such run started at 17:57
+and was stopped in the route stage at 19:29 to time CI alone on the machine. Its stages to
+then took 50 s (lib), 95 s (synth), 110 s (floorplan), 639 s (global placement), 2 s (scan),
+491 s (place) and 1,611 s (clock tree), slower than the same stages of the record's build (474 s
+of global placement, 371 s of place and 1,059 s of clock tree beside a CI run), on the same
+inputs.
 
 Known limits of 1.2:
 

@@ -123,15 +123,23 @@ CI
 ``make test`` runs two branches side by side: the bench, model and reset checks at six jobs, and
 the flow at eight threads, in which the cell report's bad-input case and the checks of the global
 placement and its scan chains run beside the detailed placement. Dry runs of ``.ci/run`` in
-clean clones with an empty HOME, each beside a run of the flow at eight threads on the same
-machine (15 cores)::
+clean clones with an empty HOME on this machine (15 cores)::
 
-    21d08df  branches side by side                               CI EXIT 0 after 1645 s
-    f6035f2  and the global-placement checks beside placement    CI EXIT 0 after 1361 s
+    21d08df  branches side by side, beside a flow run at 8 threads        CI EXIT 0 after 1645 s
+    f6035f2  global-placement checks beside placement, beside routing     CI EXIT 0 after 1361 s
+    a6e5265  the same, beside a routing run at lowered priority           CI EXIT 0 after 1674 s
+    1c11629  global-placement checks three at a time, alone               CI EXIT 0 after 1515 s
 
-Both printed ``test: 11 passed, 0 failed``. The dry run of 349bdac took 27 minutes, also beside
-a flow run (``release-2.rst``). Neither ran alone on the machine, so the time of a run alone was
-not measured here.
+Each printed ``test: 11 passed, 0 failed``. In the run of a6e5265 the checks of the global
+placement ran one after another for 13.6 minutes while the detailed placement took 8.3; from
+1c11629 on they run three at a time and end before the placement does. In the last run, alone on
+the machine, the stages set the time: lib 0.4 minutes, synthesis 1.8, floorplan 1.9, global
+placement 11.7, placement 8.5, and the floorplan check of the detailed placement 0.3; the bench
+branch ended in its first five minutes. Global placement is mostly one thread (its timing-driven
+repair) and took 7.9 to 12.2 minutes in the runs of this record, so CI's time moves with the
+machine. The dry run of 349bdac took 27 minutes beside a flow run (``release-2.rst``). Near 20
+minutes was not reached: that would need a shorter global placement or placement, which changes
+the build that sign-off judges.
 
 Not done
 --------

@@ -52,9 +52,9 @@ so macro figures are estimates) and the 35 ps setup uncertainty. Release 1.1 (co
 
 ## State
 
-The block is signed off. Release 1.2 is cut on the commit that adds `runs/signoff-7.rst` (tag
-`v1.2` where tags reach the repository); its release run from an empty build folder in a clean
-clone is the next step and is not yet recorded. Release 1.2 opens the northeast keep-out to the
+The block is signed off. Release 1.2 is commit c0108f7, which adds `runs/signoff-7.rst`; its
+release run from an empty build folder in a clean clone is not yet recorded, and the tag `v1.2`
+waits for it. Later commits add the 900 MHz distance record and change how CI orders its checks. Release 1.2 opens the northeast keep-out to the
 top in the abstract, adds an early timing model for min analysis at each corner, sets every
 output arc of both models to the flat netlist's arrivals, moves the cells that the global placer
 leaves over the keep-out out of it, and runs CI in two branches side by side
@@ -97,12 +97,14 @@ Closed:
 - `make release`: the whole flow, the sign-off run with the release bars and every own check;
   release 1.0 on commit 26639bc (`runs/release-1.rst`) and release 1.1 on commit 349bdac
   (`runs/release-2.rst`)
-- CI in two branches side by side: 1,361 s in a dry run beside a routing run at eight threads,
-  against 27 minutes on 349bdac, also beside a flow run (`runs/views-2.rst`)
+- CI in two branches side by side, with the checks of the global placement beside the detailed
+  placement: 1,515 s in a dry run alone on the machine (`runs/views-2.rst`)
 
 Open:
 - release 1.2's own release run (`make release NUM_THREADS=8` from an empty build folder in a
-  clean clone of its commit) is not yet recorded
+  clean clone of commit c0108f7) is not yet recorded: one started at 17:57 was stopped in the
+  route stage at 19:29, after 27 minutes of clock tree, to time CI alone on the machine; it is to
+  be run again whole (`doc/release.rst`)
 - the clock-pin slew of the split and upsized leaves rests on their routing: 52.8 ps here, while
   splits from 50 ps instead of 60 ps cost 30 ps of routed setup on another build (trial-g,
   `runs/closure-2.rst`)
@@ -122,6 +124,8 @@ Open:
 - the top's global placer was not tried with the abstract's OVERLAP footprint; the kit's
   technology LEF needs its OVERLAP layer restored for a top to read it (integration notes,
   Keep-out)
+- CI is not near 20 minutes: 1,515 s alone, of which global placement 11.7 minutes and placement
+  8.5 (`runs/views-2.rst`)
 - the 900 MHz grade (limits in `signoff/l2pf-900.limits.toml`): only its distance is measured,
   -58.2 ps of setup at SS after detailed placement with 2,587 endpoints under 0, most of them the
   link update from the state forwarded from U (`runs/grade900-1.rst`)
