@@ -1,7 +1,7 @@
 Distance to the 900 MHz grade, at placement
 ===========================================
 
-The 900 MHz grade asks for the same block at 1.111 ns with the port budgets at the same shares
+The 900 MHz grade is the same block at 1.111 ns with the port budgets at the same shares
 of the period (``signoff/l2pf-900.limits.toml``). Before any change, the RTL and flow of release
 1.2 (commit 77f70e9) were synthesized and placed against 900 MHz constraints in a clone of their
 own, at four threads, beside other runs: a copy of ``flow/constraints/l2pf_func.sdc`` with the
@@ -43,7 +43,7 @@ reading ``3_place.odb`` with ``estimate_parasitics -placement``)::
     -16.92     121     tag RAM read                           u_intake.entry
     -16.06 to -8.97    u_n0 and link RAM read                 far_valid, head_type, state RAM (6)
 
-By the classes of the grade's issue:
+By path class:
 
 ============================================  ==================  =================
 class                                         worst at placement  endpoints under 0
