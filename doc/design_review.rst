@@ -24,8 +24,9 @@ commit named in the README.
        event that read the links before.
      - high
      - Tags compared with the allocations and migrations of S, T and U, link keys with the link
-       written by U, state forwarded from U into S and T. A miss next to an older hit or move in
-       S or T is held until that event has left T (plan, Ordering).
+       written by U, state forwarded from U into S and T. A miss one or two sets from an older
+       event in S or T that is not dropped is held until that event has left T (plan,
+       Ordering).
      - bench run ``hazards`` (distances 1 to 4 after an allocation, a migration and a link,
        against the sequential model); ``random`` seeds
      - bench passes

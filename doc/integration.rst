@@ -124,13 +124,15 @@ reset           domain   what it does alone
 ``reg_rst_n``   reg_clk  ``reg_ack`` is 0 from the pin falling. The bridge resets and the access
                          in flight gets no acknowledge; a request that had reached the clk side
                          is performed there once. The clk domain and the traffic go on.
-both            both     every register returns to its reset value and no write is replayed
+both            both     with ``reg_rst_n`` low for at least four ``reg_clk`` cycles while
+                         ``rst_n`` is low: every register returns to its reset value and no
+                         write is replayed
 ==============  =======  =====================================================================
 
 Sequencing at power-up and afterwards:
 
 - Both resets are asserted at power-up with both clocks running, and ``reg_rst_n`` is held low
-  for at least three ``reg_clk`` cycles while ``rst_n`` is low. Only the bridge's reset, seen in
+  for at least four ``reg_clk`` cycles while ``rst_n`` is low. Only the bridge's reset, seen in
   the clk domain while the clk reset is in effect, clears a write replay left in an unknown
   state at power-up.
 - Each reset pin stays low for at least three cycles of its own clock.

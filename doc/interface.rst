@@ -154,8 +154,9 @@ Cases that meet
 case                                           outcome
 =============================================  ============================================
 events to one stream, set or region at         as if handled one at a time in order; a
-distances 1 to 4                               miss one or two sets from an older hit or
-                                               move in S or T is held (plan, Ordering)
+distances 1 to 4                               miss one or two sets from an older event in
+                                               S or T that is not dropped is held (plan,
+                                               Ordering)
 allocation, migration or link in flight        seen by every younger event; the tag and
                                                link key that it overwrites are hidden
                                                from every younger event
@@ -199,9 +200,11 @@ addr     name           access  fields
 0x020    DUPLICATES     RO      candidates dropped by the filter
 =======  =============  ======  =========================================================
 
-Counters are 32 bits and wrap. ALLOCS counts allocations only, not migrations. Every counter
-counts in the cycle after the event that it counts. A clear in the same cycle as a count leaves the
-counter at 0. A credit error in the same cycle as a write of 1 to the sticky bit leaves it set.
+Counters are 32 bits and wrap. ALLOCS counts allocations only, not migrations. A counter adds
+an event of cycle n at the end of cycle n + 1, so a read performed in cycle n + 2 or later
+includes it, and a clear performed in cycle n + 1 leaves the counter at 0. ALLOCS and
+MIGRATIONS take an allocation or migration as an event of the cycle in which it is in U. A
+credit error in the same cycle as a write of 1 to the sticky bit leaves it set.
 Unused bits read 0, and only ``reg_wdata[10:0]`` is stored. ``reg_rdata`` is 0 with the
 acknowledge of a write and after ``reg_rst_n``.
 
@@ -258,9 +261,10 @@ reset is seen in reg_clk.
   started when ``rst_n`` falls completes. Until the clk domain's synchronised reset is seen in
   reg_clk, two to three reg_clk edges after it begins, the bridge can still acknowledge an
   access that the clk side performed before the reset. From then on no pulse starts until the
-  clk reset is no longer seen in reg_clk, two to three reg_clk edges after it ends. A register access that the clk side had not performed
-  when its reset began is performed after the reset ends. A read returns the value from the
-  cycle in which the clk side performed it.
+  clk reset is no longer seen in reg_clk, two to three reg_clk edges after it ends. A clk reset
+  shorter than a reg_clk cycle can pass unseen in reg_clk, and then holds off no pulse. A
+  register access that the clk side had not performed when its reset began is performed after
+  the reset ends. A read returns the value from the cycle in which the clk side performed it.
 - A write that the clk side performed before its reset began is written again once the reset
   ends when its acknowledge level was still up at the clk side then, whether or not the
   requester has since taken ``reg_ack`` and dropped its request. So a write whose ``reg_ack``
@@ -281,6 +285,9 @@ reset is seen in reg_clk.
 
 Both resets together:
 
+- Both resets act together when ``reg_rst_n`` is low for at least four reg_clk cycles while
+  ``rst_n`` is low. With less overlap, a write whose acknowledge level was still up at the clk
+  side when its reset began can be written again, as for ``rst_n`` alone.
 - Every register returns to its reset value. The bridge's reset, seen in the clk domain
   through a synchroniser, cancels a pending replay, so no write is written again and the
   requester gets no ``reg_ack`` for an access in flight.

@@ -231,8 +231,9 @@ invalid way of its set other than the forward link's way, else the tree victim, 
 is the forward link's way, the other way of the same pair. The two links therefore sit in
 different banks and are written in the same cycle. When no forward link is made (a migration
 into the first or last region of the address space), the return link's way is chosen like a
-forward link's. Each written way is touched in its own
-set's PLRU, which is touched only when a link is written.
+forward link's. The ways of an event's new links are chosen with its own clears applied, so a
+way that it clears counts as invalid. Each written way is touched in its own set's PLRU, which
+is touched only when a link is written.
 
 A link never outlives its stream. An allocation or a migration whose new way holds a valid
 entry ``{s, v}`` clears the links naming it (up links with way ``v`` in set ``s + 1``, down links
