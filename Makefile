@@ -140,7 +140,7 @@ picture: place
 # placement and its scan chains run three at a time beside the detailed placement, and the
 # floorplan and scan check judges both placements.
 BENCH_THREADS ?= 6
-TEST_BENCH := model-check bench-signoff reset-sim reset-sim-case
+TEST_BENCH := model-check requirement-cases requirement-cases-case bench-signoff reset-sim reset-sim-case
 TEST_SCAN := check-cell-report early-global check-floorplan-global check-floorplan-cases scan-sim scan-sim-case
 TEST_FLOW := $(TEST_SCAN) check-floorplan
 
@@ -251,6 +251,28 @@ reset-sim-case:
 	iverilog -g2012 -DSKIP_RESET -s reset_x_tb -o build/reset_sim/skip_reset.vvp $(RESET_SIM_SOURCES)
 	vvp -n build/reset_sim/skip_reset.vvp > build/reset_sim/skip_reset.log
 	grep -E '^reset_x_tb: [0-9]+ passed, [1-9][0-9]* failed$$' build/reset_sim/skip_reset.log
+
+# Throughput and latency of the replay cases hazards_2 and crossing_3, which the bench replays
+# cycle by cycle; a miss passes only while the pending list holds its row.
+.PHONY: requirement-cases requirement-cases-case
+requirement-cases:
+	@mkdir -p $(LOGS)
+	$(PYTHON) scripts/requirement_cases.py | tee $(LOGS)/requirement_cases.log
+	grep -q '^requirement cases: PASS$$' $(LOGS)/requirement_cases.log
+
+# Both bad inputs must fail: the misses without their rows, and a walk accepted back to back (met)
+# while its row is still listed.
+requirement-cases-case:
+	@mkdir -p $(LOGS) build/requirement_cases
+	! $(PYTHON) scripts/requirement_cases.py --pending /dev/null > $(LOGS)/requirement_cases_unlisted.log
+	grep -q '^FAIL walk_events_per_kcycle' $(LOGS)/requirement_cases_unlisted.log
+	grep -q '^FAIL crossing_to_request_cycles' $(LOGS)/requirement_cases_unlisted.log
+	rm -rf build/requirement_cases/cases && cp -r tests/cases build/requirement_cases/cases
+	$(PYTHON) -c 'import sys; open(sys.argv[1], "w").write("".join("%08x\n" % k for k in range(600)))' \
+	  build/requirement_cases/cases/hazards_2/accept.hex
+	! $(PYTHON) scripts/requirement_cases.py --cases build/requirement_cases/cases \
+	  > $(LOGS)/requirement_cases_met.log
+	grep -q '^FAIL walk_events_per_kcycle 1000 .* but the pending list holds' $(LOGS)/requirement_cases_met.log
 
 # SIGNOFF
 # make signoff rebuilds everything up to the views, then runs every check below. A failing check

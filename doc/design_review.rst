@@ -335,3 +335,17 @@ before hand-off. Each led to a change of the design with a run or check of its o
      - dry runs of ``.ci/run`` (runs/views-2.rst)
      - 1,515 s alone on the machine, set by global placement and placement; near 20 minutes not
        reached
+   * - DR-32
+     - The ordering hold lowers throughput and raises latency where a miss follows an event one or
+       two sets from its own: a walk with a 4 KB stride of first touches is accepted at 335 events
+       per 1000 cycles, and an event that enters the next region in the cycle after its stream's
+       last event takes 10 cycles to its request.
+     - high
+     - No change to the block. The workload takes its streams in turn, with the holds that this
+       gives (995 events per 1000 cycles); the two cases are replay cases; the three figures
+       stand in the pending list as misses of the requirements' one event per cycle and 9
+       cycles. Meeting them needs a miss in M to take a link that an older event is still making
+       without waiting.
+     - bench runs ``workload``, ``hazards`` (``hazards_2``) and ``crossing`` (``crossing_3``);
+       ``make requirement-cases``
+     - open: listed misses

@@ -49,6 +49,14 @@ intake is looked up in the next cycle, so with no hold the intake never holds mo
 event and ``tr_ready`` stays 1. Each hold leaves one more event in the intake, and four
 leave it full. The intake drains by one event in each cycle with no event offered.
 
+One event is accepted in every cycle only for traffic that the hold leaves alone. An event
+that misses the stream table is held in M for each cycle in which S or T holds an event one
+or two sets from its own that is not dropped, so it waits at most two cycles, until the two
+events before it have left T. Where every event is such a miss one set from the event before
+it, as in a walk with a 4 KB stride of first touches, each event waits two cycles, and the
+block accepts one event in three cycles once the intake is full. This falls short of the requirements' one
+event per cycle, and is listed as a miss.
+
 Request port
 ------------
 
@@ -145,7 +153,11 @@ Latency
 ~~~~~~~
 
 With no hold, free slots, credits and no other slot eligible, an event accepted in cycle
-``c`` that confirms its stream is sent in cycle ``c + 8``.
+``c`` that confirms its stream is sent in cycle ``c + 8``. Every cycle that the event or an
+event before it in the intake is held adds one. An event that enters the next region in the
+cycle after its stream's last event misses the stream table, is held for two cycles while
+that event is in S and then in T, and releases its request in cycle ``c + 10``, over the
+requirements' 9 cycles. This is listed as a miss.
 
 Cases that meet
 ~~~~~~~~~~~~~~~

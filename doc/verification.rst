@@ -103,7 +103,7 @@ Cases
 ===================  ======  ======  ========  ======  =======  ===  =====================================
 case                 events  cycles  requests  CONFIG  CONTROL  D    content
 ===================  ======  ======  ========  ======  =======  ===  =====================================
-``workload``         10000   10126   6168      0x642   0x7      12   sustained traffic, see below
+``workload``         10000   10169   6196      0x642   0x7      12   sustained traffic, see below
 ``latency``          14      248     9         0x642   0x3      10   one +1 stream, events 17 cycles apart
 ``patterns``         289     1163    229       0x642   0x3      10   strides and multi-stride patterns
 ``patterns_1``       2072    2364    892       0x642   0x3      16   24 multi-stride streams, all slots
@@ -112,9 +112,13 @@ case                 events  cycles  requests  CONFIG  CONTROL  D    content
 ``crossing_cross``   662     1390    634       0x642   0x7      12   the same trace with ``cross_region``
 ``crossing_1``       4294    5076    1446      0x641   0x3      12   four links into every set
 ``crossing_2``       1440    3170    1190      0x642   0x3      10   patterns stepping back over boundaries
+``crossing_3``       11      101     7         0x611   0x7      4    crossing in the cycle after the
+                                                                      stream's last event
 ``hazards``          920     2964    646       0x6F2   0x3      6    events close behind table changes
 ``hazards_1``        641     1845    274       0x642   0x3      10   crossing behind a confirmation,
                                                                       overwritten tags and link keys
+``hazards_2``        600     1811    0         0x642   0x3      4    walk with a 4 KB stride of first
+                                                                      touches, back to back
 ``filter_credit``    312     1688    296       0x681   0x7      40   duplicates, credit stall, full slots
 ``filter_credit_1``  74      519     13        0x642   0x3      240  slot overtaken by demand
 ``edges``            257     462     168       0x642   0x7      10   ends of the address space
@@ -124,10 +128,10 @@ case                 events  cycles  requests  CONFIG  CONTROL  D    content
 
 - ``workload`` offers one event in every cycle from 16 interleaved streams: plain strides
   of both signs, the multi-stride patterns -1, -1, +6 and -1, +3 and their mirrors, and a
-  four-stride pattern. The streams cross 267 regions between them. The generator orders
-  the events so that no missing event follows an event one or two sets from its own
-  within two places, so the run has no hold. The model accepts 8000 events in cycles
-  1000 to 8999, that is 1000 per 1000 cycles.
+  four-stride pattern. The streams cross 267 regions between them. The events come in
+  turn, one from each stream, in an order that is not chosen to avoid the ordering hold:
+  the run has 48 holds. The bench's steady window, cycles 1004 to 9040, accepts 7998
+  events, 995 per 1000 cycles.
 - ``latency`` confirms its stream with the ninth event, accepted in cycle 136. The first
   request is sent in cycle 144, 8 cycles later.
 - ``patterns`` covers +1, -1, +3, -1, -1, +6, -1, +3, their mirrors, two patterns with
@@ -181,7 +185,8 @@ command                                                   result
 
 All cases regenerate in about 9 s, and the model checks take about 1 s. The generator
 fails if a case does not show what it is written for: no retraining in the crossing cases,
-the 8-cycle latency, no hold and 1000 events per 1000 cycles in the workload, a stall, a
+the 8-cycle latency, holds and no retraining in the workload, a hold and an allocation for
+every event of ``hazards_2``, a migration of the last event of ``crossing_3``, a stall, a
 duplicate and full slots in ``filter_credit``, no request for an evicted stream after its
 eviction reaches the slot stage in ``hazards``, and the outcomes of the plan cases in
 ``hazards_1``, ``crossing_2``, ``filter_credit_1`` and ``patterns_2`` listed below.
@@ -325,10 +330,10 @@ plusargs                   what it checks
                            confirming event to its first request.
 ``+test=patterns``         replays of ``patterns``, ``patterns_1`` and ``patterns_2``, each after
                            a reset
-``+test=crossing``         replays of ``crossing``, ``crossing_cross``, ``crossing_1`` and
-                           ``crossing_2``, each after a reset
+``+test=crossing``         replays of ``crossing``, ``crossing_cross``, ``crossing_1``,
+                           ``crossing_2`` and ``crossing_3``, each after a reset
 ``+test=filter_credit``    replays of ``filter_credit`` and ``filter_credit_1``
-``+test=hazards``          replays of ``hazards`` and ``hazards_1``
+``+test=hazards``          replays of ``hazards``, ``hazards_1`` and ``hazards_2``
 ``+test=edges``            replay of ``edges``
 ``+test=registers``        directed checks of the register port, listed below
 ``+test=reset_clk``        ``rst_n`` alone, listed below
@@ -371,6 +376,16 @@ The numbered cases are replayed by the runs above:
   a prefetched-line hit. It then evicts region Y from way 0 of a full set and touches Y 1 to
   4 events later, and writes a fifth link over the oldest of four in one set and touches
   the old key's region 1 to 4 events later.
+- ``crossing_3`` sets the confirmation threshold and the prefetch distance to 1 and runs one
+  +1 stream over lines 54 to 62 of a region, 8 cycles apart, so that it is confirmed at line
+  58 and then runs one line ahead. After 12 idle cycles, line 63 is accepted in cycle 77 and
+  line 0 of the next region, a demand miss, in cycle 78. That event is held in M for two
+  cycles while line 63 is in S and then in T, migrates, and releases the request for line 1
+  of the next region in cycle 88, 10 cycles after it was accepted.
+- ``hazards_2`` offers 600 demand misses back to back from the reset configuration, at line
+  offset 5 of 600 consecutive regions, a walk with a 4 KB stride. Every event is the first
+  touch of its region, lies one set above the event before it, allocates, and is held in M
+  while that event is in S and then in T. The 600 events are accepted over 1786 cycles.
 - ``filter_credit_1`` runs one +1 stream with a credit delay of 240 cycles and
   ``cross_region`` clear. The credits run out after eight requests while demand passes the
   slot and crosses into the next region. When the credits return, the two requests held in
@@ -525,12 +540,34 @@ figure                                 meaning
 ``train_events_per_kcycle``            events accepted per 1000 cycles over the steady window of
                                        ``workload``: the longest run of events offered back to
                                        back, from its first offer to its last acceptance, less its
-                                       first and last tenth (cycles 1000 to 8999)
+                                       first and last tenth (cycles 1004 to 9040)
 ``workload_window_start_ns``,          the steady window in simulation time, for the power
 ``workload_window_end_ns``             activity
 ``train_to_request_cycles``            cycles from the acceptance of the confirming event of
                                        ``latency`` to its first request
 =====================================  ===========================================================
+
+The sign-off command reads these figures from the runs ``workload`` and ``latency``. Two more
+figures, on the replay cases ``hazards_2`` and ``crossing_3``, measure traffic that those runs
+leave out. ``make requirement-cases`` (``scripts/requirement_cases.py``) computes them from the
+case files, which hold the RTL's cycles because the runs ``hazards`` and ``crossing`` fail on
+any cycle in which the RTL accepts an event or sends a request other than the files say:
+
+=================================  =================================================  ==========
+figure                             meaning                                            bound
+=================================  =================================================  ==========
+``walk_events_per_kcycle``         events of ``hazards_2`` accepted per 1000 cycles,  at least
+                                   from the first offer to the last acceptance        1000
+``crossing_to_request_cycles``     cycles of ``crossing_3`` from the acceptance of    at most 9
+                                   the last event to the last request, which that
+                                   event releases
+=================================  =================================================  ==========
+
+A figure that misses its bound passes the check only while ``signoff/pending`` holds its row
+(``project:requirements:walk_events_per_kcycle``, ``project:requirements:crossing_to_request_cycles``),
+and a listed row whose figure is met fails it. ``make requirement-cases-case`` runs the check
+with an empty pending list and on a copy of the cases in which ``hazards_2`` is accepted back to
+back; both must fail.
 
 Not checked
 ~~~~~~~~~~~

@@ -678,6 +678,8 @@ WORKLOAD_EVENTS = 10000
 
 
 def case_workload():
+    """The streams' events interleaved as they come: each cycle offers the next event of the stream
+    served longest ago, whatever the ordering hold then does."""
     config = model.Config(cross_region=True)
     streams = []
     for k, (pattern, offset) in enumerate(WORKLOAD_PATTERNS):
@@ -685,39 +687,58 @@ def case_workload():
         streams.append(walk(line(region, offset), pattern, WORKLOAD_EVENTS))
     generator = random.Random(3)
     position = [0] * len(streams)
-    last_used = list(range(-len(streams), 0))
-    recent = []
     events = []
     for cycle in range(WORKLOAD_EVENTS):
-        order = sorted(range(len(streams)), key=lambda k: last_used[k])
-
-        def misses(k):
-            addresses = streams[k]
-            return position[k] == 0 or addresses[position[k]] >> 6 != addresses[position[k] - 1] >> 6
-
-        def clear(k):
-            set_ = (streams[k][position[k]] >> 6) % 64
-            return not misses(k) or all((set_ - other) % 64 not in model.HOLD_DISTANCES for other in recent[-2:])
-
-        chosen = next((k for k in order if clear(k)), order[0])
-        addr = streams[chosen][position[chosen]]
-        type_ = int(not misses(chosen) and generator.random() < 0.25)
-        events.append((0, type_, addr))
-        recent.append((addr >> 6) % 64)
+        chosen = cycle % len(streams)
+        addresses = streams[chosen]
+        misses = position[chosen] == 0 or addresses[position[chosen]] >> 6 != addresses[position[chosen] - 1] >> 6
+        type_ = int(not misses and generator.random() < 0.25)
+        events.append((0, type_, addresses[position[chosen]]))
         position[chosen] += 1
-        last_used[chosen] = cycle
     return config, events, 12
 
 
-WORKLOAD_WINDOW = (1000, 9000)
-
-
 def check_workload(result):
-    start, end = WORKLOAD_WINDOW
-    accepted = sum(start <= cycle < end for cycle in result.accept)
-    assert accepted * 1000 // (end - start) >= 1000, accepted
-    assert result.holds == 0, result.holds
     assert result.counters[1] == len(WORKLOAD_PATTERNS), "a workload stream retrained"
+    assert result.holds > 0, "the workload never meets the ordering hold"
+
+
+# A walk with a 4 KB stride from the reset configuration: 600 demand misses, one offered in every
+# cycle, at line offset 5 of consecutive regions. Each is the first touch of its region, one set
+# above the event before it, and allocates.
+WALK_EVENTS = 600
+
+
+def case_walk():
+    base = region_at(0x5000, 0)
+    events = [(0, 0, line(base + k, 5)) for k in range(WALK_EVENTS)]
+    return model.Config(), events, 4
+
+
+def check_walk(result):
+    assert result.counters[:3] == (WALK_EVENTS, WALK_EVENTS, 0), result.counters
+    assert result.holds > 0, "the walk never meets the ordering hold"
+
+
+# LATENCY ACROSS A REGION BOUNDARY
+# One stream of stride +1, confirmed at line 58 with a prefetch distance of 1, runs to line 63 of
+# its region; the next event, line 0 of the next region, follows it in the next cycle, misses the
+# stream table and migrates. Its latency runs from its acceptance to the request that it releases,
+# line 1 of the next region, the last request of the case.
+def case_latency_crossing():
+    config = model.Config(threshold=1, distance=1, hint_threshold=6, cross_region=True)
+    region = region_at(0x7100, 10)
+    events = [(0 if k == 0 else 7, 0, line(region, 54 + k)) for k in range(9)]
+    events += [(12, 0, line(region, 63)), (0, 0, line(region + 1, 0))]
+    return config, events, 4
+
+
+def check_latency_crossing(result):
+    crossing = result.records[-1]
+    assert crossing.kind == model.MIGRATE, crossing.kind
+    assert result.accept[-1] == result.accept[-2] + 1
+    last = result.requests[-1]
+    assert last[2] == line(region_at(0x7100, 10) + 1, 1), hex(last[2])
 
 
 # CASE LIST
@@ -732,8 +753,10 @@ CASE_LIST = [
     ("crossing_cross", lambda: case_crossing(True), check_crossing),
     ("crossing_1", case_links, check_links),
     ("crossing_2", case_step_back, check_step_back),
+    ("crossing_3", case_latency_crossing, check_latency_crossing),
     ("hazards", case_hazards, check_hazards),
     ("hazards_1", case_overwrites, check_overwrites),
+    ("hazards_2", case_walk, check_walk),
     ("filter_credit", case_filter_credit, check_filter_credit),
     ("filter_credit_1", case_overtaken, check_overtaken),
     ("edges", case_edges, check_edges),
