@@ -280,7 +280,7 @@ requirement-cases-case:
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_CHECKS := signoff-run ir-bumps cell-report-synth cell-report-place cell-report-final \
   cell-report-routed check-floorplan-final abstract-top-check clock-report clock-gate-report scan-sim-final \
-  reset-sim timing-model-check
+  reset-sim requirement-cases timing-model-check
 
 .PHONY: signoff signoff-checks $(SIGNOFF_CHECKS) clock-report-case clock-gate-report-case
 
