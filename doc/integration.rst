@@ -101,6 +101,10 @@ Requirements on the neighbours
 - The L2 request queue takes every request that is sent (``pf_req_valid`` with a credit) and
   returns at most one credit per cycle on ``pf_credit``. It holds 8 prefetch entries.
 - The L2 tag pipeline holds ``tr_valid``, ``tr_addr`` and ``tr_type`` until ``tr_ready``.
+  ``tr_ready`` can fall during sustained traffic, since the block accepts one event per cycle
+  only where its ordering hold does not act (interface notes, Training port): a walk with a
+  4 KB stride of first touches is accepted at one event in three cycles. The pipeline must
+  therefore hold an offered event for as long as that without stalling its demand traffic.
 - The register requester holds ``reg_req`` and its payload until ``reg_ack``, then drops
   ``reg_req`` for at least one ``reg_clk`` cycle.
 - ``scan_en`` is 0 in functional operation.

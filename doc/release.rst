@@ -8,6 +8,17 @@ with local changes, rebuilds every stage and prints the wall-clock time of each,
 ``signoff run signoff/l2pf.toml --release`` and every check of the project's own with the
 bad-input cases of the hand-off checks, and fails at the end if any of them failed.
 
+After release 1.2
+-----------------
+
+No release follows release 1.2 yet, and none can while the pending list holds a miss, since the
+release bars leave nothing open. The block of release 1.2 misses the requirements' training
+throughput of one event per cycle (995 events per 1000 cycles on the workload taken in turn, 335
+on a walk with a 4 KB stride of first touches) and its 9 cycles from training to request (10 for
+an event that enters the next region in the cycle after its stream's last event). Both are
+listed with their cause, the ordering hold in M (runs/signoff-8.rst, DR-32). Releases 1.0 to 1.2
+were signed off on a workload whose events were ordered so that the hold never acted.
+
 Release 1.2
 -----------
 

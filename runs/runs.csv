@@ -47,3 +47,5 @@ keepout-gp,2026-12-21,ec3a95f (flow of 2675a75),global placement,,,,,,,,,the glo
 build-1.2,2026-12-21,ec3a95f (flow of 21d08df; views of 77f70e9),make views,+8.08 before the ECO; no swap,0,+4.5 (FF),0,0,56490,7685.6 (cells),50.5,every stage from an empty build folder at eight threads; 3 cells moved out of the keep-out after global placement; stages equal to release 1.1's from the tree on; records runs/views-2.rst
 signoff-7,2026-12-21,ec3a95f (flow and views of 77f70e9),make signoff,+8.1 (no ECO swap),0,+4.5 (FF),0,0,56490,7685.6 (cells),50.5,SIGNOFF PASS 29 passed; every own check passed; record equal to release 1.1's; abstract open over the keep-out; early timing models; records runs/signoff-7.rst
 release-3 (stopped),2026-12-21,ec3a95f (release commit c0108f7),cts (stopped in route),,,,,,,,,make release NUM_THREADS=8 from an empty build folder in a clean clone; stopped in the route stage to time CI alone; stages to then: global_place 639 s; place 491 s; cts 1611 s; to be run again whole
+build-2,2026-12-22,21301ef (RTL flow and views of release 1.2),make views,+8.08 before the ECO; no swap,0,+4.48 (FF),0,0,56490,7685.6 (cells),50.5,every stage from an empty build folder at eight threads on this machine in 116 minutes; stages equal to release 1.2's; records runs/signoff-8.rst
+signoff-8,2026-12-22,d575a14 (build-2),make signoff,+8.1 (no ECO swap),0,+4.5 (FF),0,0,56490,7685.6 (cells),50.5,SIGNOFF OPEN 28 passed; goals open on the listed throughput miss (995 on the workload taken in turn); power 168.9 mW; records runs/signoff-8.rst
