@@ -109,8 +109,9 @@ Closed:
   release 1.0 on commit 26639bc (`runs/release-1.rst`) and release 1.1 on commit 349bdac
   (`runs/release-2.rst`)
 - CI in two branches side by side, with the checks of the global placement beside the detailed
-  placement: 1,515 s in a dry run alone on the machine of release 1.2 (`runs/views-2.rst`), about
-  1,200 s on 9d35f96 on this machine beside a flow run (`runs/signoff-8.rst`)
+  placement: 980 s in a dry run alone on this machine on 358fa7e, about 1,200 s on 9d35f96
+  beside a flow run, and 1,515 s alone on the machine of release 1.2 (`runs/signoff-8.rst`,
+  `runs/views-2.rst`)
 
 Open:
 - training throughput, listed miss: 995 events per 1000 cycles on the workload, 335 on a walk
