@@ -64,9 +64,10 @@ layout are those of release 1.2; commit 87d6720 corrects the interface and integ
 (counter timing, link ways, the hold rule, the two resets), and the commits after it measure
 the hold's cost and list the misses.
 
-Release 1.2 is commit c0108f7 (`runs/signoff-7.rst`), whose own release run from an empty build
-folder in a clean clone is not recorded; no tag `v1.2` is set. `make release` cannot pass while
-the pending list holds a miss. Release 1.2 opens the northeast keep-out to the top in the
+Release 1.2 is commit c0108f7 (`runs/signoff-7.rst`). Its own release run from an empty build
+folder in a clean clone is not recorded and no tag `v1.2` is set: such a run would sign off a
+throughput measured on a workload ordered so that the hold never acted. `make release` cannot
+pass on main while the pending list holds a miss. Release 1.2 opens the northeast keep-out to the top in the
 abstract, adds an early timing model for min analysis at each corner, sets every output arc of
 both models to the flat netlist's arrivals, moves the cells that the global placer leaves over
 the keep-out out of it, and runs CI in two branches side by side (`doc/release.rst`). Release 1.1
@@ -120,9 +121,9 @@ Open:
   Ordering; interface notes, Training port; `runs/signoff-8.rst`)
 - training to request, listed miss: 10 cycles for an event that enters the next region in the
   cycle after its stream's last event, against at most 9; 8 where nothing is held
-- release 1.2's own release run (`make release NUM_THREADS=8` from an empty build folder in a
-  clean clone of commit c0108f7) is not recorded; one was stopped in the route stage to time CI
-  alone on the machine (`doc/release.rst`)
+- no release since 1.2: release 1.2's own release run (`make release NUM_THREADS=8` from an
+  empty build folder in a clean clone of c0108f7) is not recorded, one having been stopped in the
+  route stage, and the misses above bar a release from main (`doc/release.rst`)
 - the clock-pin slew of the split and upsized leaves rests on their routing: 52.8 ps here, while
   splits from 50 ps instead of 60 ps cost 30 ps of routed setup on another build (trial-g,
   `runs/closure-2.rst`)
